@@ -1,0 +1,25 @@
+// Simulation model of the kit's fakeram7_256x256: a write replaces the word.
+module fakeram7_256x256 (
+  output reg  [255:0] rd_out,
+  input       [7:0]     addr_in,
+  input                 we_in,
+  input       [255:0] wd_in,
+  input                 clk,
+  input                 ce_in
+);
+
+  reg [255:0] mem [0:255];
+
+  // Read data is valid only in the cycle after a read; any other cycle leaves it unknown.
+  always @(posedge clk) begin
+    if (ce_in && we_in) begin
+      mem[addr_in] <= wd_in;
+      rd_out <= {256{1'bx}};
+    end else if (ce_in) begin
+      rd_out <= mem[addr_in];
+    end else begin
+      rd_out <= {256{1'bx}};
+    end
+  end
+
+endmodule

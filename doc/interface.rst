@@ -249,12 +249,19 @@ backend, and its credit goes back to the top.
 Write buffer
 ~~~~~~~~~~~~
 
-Installs and refreshes go through a first-in, first-out buffer of four writes and are written
+Installs and refreshes go through a first-in, first-out buffer of six writes and are written
 only in cycles in which the way SRAMs are not read. A refresh enters the buffer at its lookup's
 verdict edge, and an install at the edge at which the backend arrives; in the same edge the
 install enters first. A write is latched at the first edge after its entry whose cycle carries
 no read. If a buffered write was passed over by a read, the slice raises ``lu_hold`` for one
-cycle and the top issues no lookup to it at the end of that cycle. The buffer never overflows.
+cycle and the top issues no lookup to it at the end of that cycle. A lookup issued at that edge
+is already on its way, so the hold frees the cycle after it. Under this rule at most six writes
+are ever queued, which an exhaustive search of read and write patterns confirms, so the buffer
+never overflows.
+
+A verdict grades ages and writes its refresh with the epoch that was in force when its lookup
+was issued, and an install takes the epoch in force when its query was answered. Within four
+cycles of an epoch change a lookup can therefore see either epoch.
 
 Overflow bits
 ~~~~~~~~~~~~~
@@ -271,11 +278,13 @@ be overtaken:
    executed at least 8 core cycles after the mark, so a read of ``EXCEPTIONS`` that follows it
    counts every exception whose verdict came before the mark.
 2. Read ``EXCEPTIONS``, take in that many exceptions, and once firmware holds no flow of the
-   set, write ``OVF_CLEAR`` with the slice and set. The overflow bit is cleared only if the mark
-   bit is still set; otherwise nothing changes and ``CLEARS_REFUSED`` counts one.
+   set, write ``OVF_CLEAR`` with the slice and set. The overflow and mark bits are both cleared
+   only if the mark bit is still set; otherwise nothing changes and ``CLEARS_REFUSED`` counts
+   one. A second clear without a new mark is therefore refused.
 
 ``OVF_CLEAR`` with bit 15 set clears every overflow and mark bit of every slice at once, which
-is meant for start-up. An exception and a clear of one set in one cycle leave the bit set.
+is meant for start-up. An exception and a clear of one set in one cycle leave the bit set, and
+a per-set clear that meets an exception of its set is counted as refused.
 
 Backend table
 -------------

@@ -152,7 +152,7 @@ Slice
 
 The slice's ``rst_n`` is the top's synchronized core reset, which is synchronous to ``clk``.
 Each way is one ``fakeram_256x128`` (one read-write port, no write mask, read data valid only
-in the cycle after a read). Writes use cycles in which no lookup reads, through the four-entry
+in the cycle after a read). Writes use cycles in which no lookup reads, through the six-entry
 write buffer of the interface note. The verdict stage holds the pending table, the overflow and
 mark bits (512 flip-flops), the claim masks of queued writes, and the forwarding of a write
 latched between a lookup's read and its verdict.

@@ -355,7 +355,9 @@ one node leave in the order of their requests. A ring-local register (``RING_STA
 the core through a command FIFO of 4 words; its response comes back through a response FIFO of
 4 words and waits for an idle slot. A request is dropped and counted when the command FIFO is
 full or the core is in reset. The core takes a read only when the response FIFO has room, so
-responses are never lost once the request is taken. The ring itself never stalls.
+responses are never lost once the request is taken. The ring itself never stalls. The core
+executes a command in at most three core cycles, which is faster than the ring delivers them,
+so a stream of requests is dropped only while the core is in reset.
 
 Registers
 ~~~~~~~~~
@@ -416,7 +418,7 @@ unused addresses return 0.
      - ``LOOKUPS``
      - R
      - 0
-     - lookups taken, modulo 2^16
+     - results of every kind, modulo 2^16
    * - 0x2011
      - ``HITS``
      - R
@@ -453,7 +455,8 @@ unused addresses return 0.
      - 0 at ring reset
      - dropped requests, modulo 2^16
 
-A counter counts a result when it leaves the merge, whether or not ``rs_ready`` is high.
+A counter counts a result when it leaves the merge, whether or not ``rs_ready`` is high. A read of
+``RING_STATUS`` during a core reset returns bit 0 set and leaves it set.
 
 Resets
 ------
@@ -461,7 +464,7 @@ Resets
 Each reset is asserted and released at its own clock: ``rst_n`` is sampled on ``clk`` and
 ``ring_rst_n`` on ``ring_clk``, so a reset takes effect two to three cycles of its clock after the
 pin falls, and both clocks must run during a reset. Each must stay low for at least 16 cycles
-of ``clk`` and 8 cycles of ``ring_clk``, whichever is longer (40 ns in the functional mode, 160
+of ``clk`` and 8 cycles of ``ring_clk``, whichever is longer (32 ns in the functional mode, 160
 ns in the shift mode). That length covers the synchronizers, the pipeline and the two-way
 handshake that clears both FIFOs of the crossing.
 

@@ -1,0 +1,82 @@
+// Shadow-bank access of the backend table and the bank flip.
+module ct_table_writer (
+  input  logic                          clk,
+  input  logic                          rst_n,
+  input  logic                          start,
+  input  logic                          write,
+  input  logic [ct_pkg::INDEX_BITS-1:0] index,
+  input  logic [15:0]                   data,
+  input  logic                          flip,
+  output logic                          done,
+  output logic [15:0]                   read_data,
+  output logic                          active_bank,
+  output logic                          sram_ce,
+  output logic                          sram_we,
+  output logic                          sram_half,      // index bit 12
+  output logic [7:0]                    sram_address,
+  output logic [255:0]                  sram_wdata,
+  input  logic [255:0]                  sram_rdata      // shadow SRAM picked by sram_half
+);
+
+  logic                          reading;
+  logic                          updating;
+  logic                          writing;
+  logic [ct_pkg::INDEX_BITS-1:0] target;
+  logic [15:0]                   value;
+  logic [3:0]                    word;
+
+  // SEQUENCE
+  // The row is read in one cycle and, for a write, written back with the one
+  // entry replaced in the next, while the read data is valid.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reading <= 1'b0;
+      updating <= 1'b0;
+      writing <= 1'b0;
+      done <= 1'b0;
+      target <= '0;
+      value <= '0;
+    end else begin
+      done <= updating;
+      updating <= reading;
+      reading <= start;
+      if (start) begin
+        writing <= write;
+        target <= index;
+        value <= data;
+      end
+    end
+  end
+
+  assign sram_ce = reading || (updating && writing);
+  assign sram_we = updating;
+  assign sram_half = target[12];
+  assign sram_address = target[11:4];
+  assign word = target[3:0];
+
+  always_comb begin
+    sram_wdata = sram_rdata;
+    sram_wdata[word*16 +: 16] = value;
+  end
+
+  // READ-BACK
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_data <= '0;
+    end else if (updating && !writing) begin
+      read_data <= sram_rdata[word*16 +: 16];
+    end
+  end
+
+  // BANK FLIP
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      active_bank <= 1'b0;
+    end else if (flip) begin
+      active_bank <= !active_bank;
+    end
+  end
+
+  flip_between_commands: assert property (@(posedge clk) disable iff (!rst_n) !(flip && (reading || updating)));
+
+endmodule

@@ -274,9 +274,11 @@ backend. Any exception verdict in a set clears its mark bit.
 Firmware clears a bit in two steps, so that an exception already on its way to firmware cannot
 be overtaken:
 
-1. Write ``OVF_MARK`` with the slice and set. This sets the mark bit. The next ring command is
-   executed at least 8 core cycles after the mark, so a read of ``EXCEPTIONS`` that follows it
-   counts every exception whose verdict came before the mark.
+1. Write ``OVF_MARK`` with the slice and set. This sets the mark bit at most two core cycles
+   after the command is executed. The next ring command is executed at least 8 core cycles
+   after the mark, and ``EXCEPTIONS`` counts an exception no later than the edge at which its
+   word enters the exception FIFO, so a read of ``EXCEPTIONS`` that follows the mark counts
+   every exception whose verdict came before the mark.
 2. Read ``EXCEPTIONS``, take in that many exceptions, and once firmware holds no flow of the
    set, write ``OVF_CLEAR`` with the slice and set. The overflow and mark bits are both cleared
    only if the mark bit is still set; otherwise nothing changes and ``CLEARS_REFUSED`` counts

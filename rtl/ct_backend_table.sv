@@ -92,6 +92,16 @@ module ct_backend_table (
 
   assign read_row = rdata[read_sram];
 
+  // Entry select by comparison, as in the table writer.
+  logic [ct_pkg::BACKEND_BITS-1:0] read_backend;
+
+  always_comb begin
+    read_backend = '0;
+    for (int e = 0; e < 16; e++) begin
+      read_backend = read_backend | ({16{read_word == 4'(e)}} & read_row[e*16 +: 16]);
+    end
+  end
+
   // RESPONSE REGISTER
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -103,7 +113,7 @@ module ct_backend_table (
       br_valid <= read_slice;
       if (read_slice != '0) begin
         br_entry <= read_entry;
-        br_backend <= read_row[read_word*16 +: 16];
+        br_backend <= read_backend;
         br_bank <= read_sram[1];
       end
     end

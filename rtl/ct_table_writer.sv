@@ -54,9 +54,16 @@ module ct_table_writer (
   assign sram_address = target[11:4];
   assign word = target[3:0];
 
+  // Entries are selected by comparing each index with the word, since a variable part-select
+  // on the row was mapped wrongly by the synthesis front end (every entry but 0 read as zero).
+  logic [15:0] entry_read;
+
   always_comb begin
-    sram_wdata = sram_rdata;
-    sram_wdata[word*16 +: 16] = value;
+    entry_read = '0;
+    for (int e = 0; e < 16; e++) begin
+      sram_wdata[e*16 +: 16] = (word == 4'(e)) ? value : sram_rdata[e*16 +: 16];
+      entry_read = entry_read | ({16{word == 4'(e)}} & sram_rdata[e*16 +: 16]);
+    end
   end
 
   // READ-BACK
@@ -64,7 +71,7 @@ module ct_table_writer (
     if (!rst_n) begin
       read_data <= '0;
     end else if (updating && !writing) begin
-      read_data <= sram_rdata[word*16 +: 16];
+      read_data <= entry_read;
     end
   end
 

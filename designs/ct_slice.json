@@ -53,7 +53,18 @@
     "seconds": 40,
     "instance": "dut.u_slice0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=pressure",
+      "+test=follow",
+      "+test=aging",
+      "+test=directed",
+      "+test=overflow",
+      "+test=table",
+      "+test=resets",
+      "+test=reset_sweep +seed=1",
+      "+test=reset_sweep +seed=2",
+      "+test=reset_sweep +seed=3",
+      "+test=ring"
     ]
   },
   "spec": "doc/interface.rst",

@@ -27,3 +27,32 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are put in by the flow after synthesis"
+
+[[macro]]
+name = "ct_slice"
+lef = "build/flow/ct_slice/results/asap7/ct_slice/base/views/ct_slice.lef"
+lib = { typical = "build/flow/ct_slice/results/asap7/ct_slice/base/views/ct_slice_typ.lib", slow = "build/flow/ct_slice/results/asap7/ct_slice/base/views/ct_slice_slow.lib", fast = "build/flow/ct_slice/results/asap7/ct_slice/base/views/ct_slice_fast.lib" }
+
+[[timing.port]]
+name = ["scan_en", "test_mode", "scan_in*", "scan_out*"]
+input_ns = [0.0, 0.200]
+output_ns = [0.0, 0.200]
+
+# Shift mode keeps the functional budgets of the links and the ring.
+[[timing.port]]
+name = ["lk_*", "rs_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.380]
+output_ns = [0.0, 0.380]
+
+[[timing.port]]
+name = ["ex_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.470]
+output_ns = [0.0, 0.470]
+
+[[timing.port]]
+name = ["ring_in*", "ring_out*"]
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]

@@ -1,0 +1,207 @@
+Verdigris-CT testbench
+======================
+
+The top-level testbench ``ct_top_tb`` drives ``ct_top`` (instance ``dut``) at its ports only. It
+plays the parser on the lookup, result and exception links and the firmware on the register
+ring, and a reference model written from the interface note predicts every result word,
+every exception word, every register read and every ring slot. A run passes when its last line
+is ``BENCH PASS``. The first failed check prints ``BENCH FAIL`` with the lookup, edge and field
+concerned and ends the run.
+
+Files
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``tb/ct_model.sv``
+     - package ``ct_model``: both CRCs, the slice tables, pending entries, write buffers,
+       overflow and mark bits, backend banks, registers, counters and the scoreboard
+   * - ``tb/ct_top_tb.sv``
+     - bench top ``ct_top_tb``: clocks, resets, parser driver, ring node model, firmware,
+       monitors and the runs
+
+Clocks and resets
+-----------------
+
+``clk`` takes its period from ``+period_ns`` (0.943 ns at sign-off), split into whole
+picoseconds. ``ring_clk`` runs at 4.0 ns with a phase offset drawn from the seed, so every seed
+meets the crossing at another phase. Every run starts with both resets low for the minimum
+length (40 ns) from the simulator's initial state. No core output is judged before the fifth
+``clk`` edge and no ring output before the sixth ``ring_clk`` edge. The scan inputs are held
+at 0.
+
+A reset pin changes at a random point inside a clock period. The bench records the time of each
+change and derives, for every later sample, whether the reset has certainly acted, certainly
+not, or may have. Only the certain cases are judged.
+
+Firmware
+--------
+
+Firmware runs in one process of the bench and sends frames with ``hop`` 0. Every group of core
+requests ends with a read of ``RING_DROPS``, which is answered in its own slot, so the rise of
+the counter tells how many requests of the group were dropped. A group with a drop is sent again
+when that is harmless (table loads), and a single command is repeated until it is taken. A write
+whose execution time matters (``CTRL``, ``AGE_LIMIT``, ``EPOCH_SHIFT``, ``OVF_MARK``,
+``OVF_CLEAR``) is followed by a read of ``STATUS``, so it executed between its own slot and the
+arrival of that response. These two clk edges bound the command in the model.
+
+The table load streams groups of sixteen writes and adapts the number of writes between idle
+slots to the drops it sees. With the present RTL it settles at sixteen, and 8,192 entries take
+about 37 us. Bring-up follows the firmware sequence of the interface note: wait for
+``RING_STATUS`` bit 1 to clear, check the reset values, write ``EPOCH_SHIFT`` and
+``AGE_LIMIT``, load the shadow bank, flip, optionally load the other bank, clear every overflow
+bit and set ``CTRL.enable``.
+
+How the model predicts
+----------------------
+
+The model takes the lookup link, both output links and the ring at every edge and works out
+when each lookup was issued from what the ports show:
+
+* A lookup transferred at edge t cannot issue before t + 1, and its result enters the output
+  stage nine edges after issue. A result that appears after its predecessor has left gives its
+  issue edge exactly. One that appears at the edge its predecessor leaves is exact if the
+  predecessor was exact and left at once. Otherwise only bounds are known. An exception word
+  that appears on a free exception link pins the edge too.
+* From the issue edges of all lookups of a slice, the model runs the write buffer of that slice
+  by the rule of the interface note: a refresh enters at its verdict (issue + 3), an install at
+  the backend's arrival (issue + 6, installs first), and each write is latched at the first edge
+  after its entry whose cycle carries no read (issue + 1 of a lookup of that slice).
+* The verdict of each lookup is taken on the set as it stands after every write latched before
+  issue + 3. A pending entry stays live for a lookup whose read (issue + 1) came before the
+  install was latched. This decides follow against hit to the cycle.
+* When the issue edges are only bounded (the output links held low), the slice runs in a loose
+  mode: writes get latch bounds, and a lookup of a flow whose install may or may not have
+  landed may be a follow or a hit. The first hit seen retires the entry for the later lookups.
+  Every other field must still match.
+* New verdicts read the bank that is active at issue + 4. A flip has an execution window from
+  firmware, so a new verdict inside it may take either bank, and each result narrows the window.
+  Results on both sides must agree on one flip edge.
+* Lookups wait in the model, not in the design, while a command that changes the verdict is in
+  flight, so every verdict is judged with the command's window known.
+
+The epoch is not visible at a verdict, so the model keeps it by calibration. After
+``EPOCH_SHIFT`` is written with a short period the bench reads ``EPOCH`` back to back until it
+steps, which bounds one boundary to about 30 edges, and later boundaries follow every
+2^k cycles. The window is widened by two edges before and three after for the slices' registered
+copy. A lookup whose verdict would fall inside a boundary window is held back by the driver.
+Runs with long epochs (k = 20) keep epoch 1 from the reset until 64 edges before cycle 65,536,
+where the default k could still step it, and pass that edge only after reading ``EPOCH``.
+
+Checks
+------
+
+* Every result: all eight fields against the model, in lookup order.
+* Every exception word: equal to its lookup word, in order among exceptions, with no extra word.
+* Latency: no result earlier than L = 10. A lookup with no reason to wait (predecessor issued,
+  no write of its slice queued or latched within four edges, fewer than 13 words or lookups
+  in flight per output FIFO, fewer than 13 credits in use) must leave the merge at t + 10.
+* ``lk_ready`` is high at every edge after the input buffer has been empty for two edges,
+  once ``CTRL.enable`` is set and the sweep is over.
+* Hold: ``rs_data`` and ``ex_data`` stay fixed and the valid stays high until the transfer.
+* The handshake outputs change only at ``clk`` edges, and ``ring_out`` only at ``ring_clk``
+  edges.
+* ``lk_ready``, ``rs_valid`` and ``ex_valid`` are low from the fourth edge after ``rst_n`` falls
+  until the reset ends.
+* ``lk_ready`` is high only after ``CTRL.enable`` was written with 1, and it is low once a write
+  of 0 has executed.
+* Reads of the table, ``CTRL``, ``STATUS``, ``AGE_LIMIT``, ``EPOCH_SHIFT``, the reset values and
+  unused addresses must match exactly. ``EPOCH`` and the result counters must match some edge of
+  the read's execution window, and ``CLEARS_REFUSED`` must agree with the clears whose outcome is
+  known.
+* Every ring slot is checked. Idle slots carry zeros, requests with ``hop`` above 0 leave with
+  ``hop`` less one, and responses and reserved frames leave unchanged whatever their hop.
+  Ring-local reads are answered in their own slot. Core responses use only idle or consumed
+  slots, in request order and within 120 slots.
+* ``RING_DROPS`` must lie between the drops that are certain (requests during a core reset) and
+  those that may have happened.
+* ``RING_STATUS`` bit 1 follows the core reset. Bit 0 reads 1 after every core reset and 0
+  after the read that follows its end. Whether a read during the reset clears bit 0 for good is
+  taken from the second read inside the first reset that sees two, and then held to.
+
+Runs
+----
+
+Each run is a separate simulation, and the plusargs below are the whole list.
+
+.. list-table::
+   :header-rows: 1
+
+   * - plusargs
+     - content
+   * - ``+test=workload``
+     - 2,048 new flows, then 16,384 lookups back to back with both output links ready. Of these,
+       15 in 16 come from installed flows at random with any service and 1 in 16 are new. Prints
+       ``FIGURE lookups_per_kcycle``.
+   * - ``+test=pressure``
+     - Random back-pressure with bursts on both links over 4,000 lookups, where hot sets give
+       exceptions and recent flows give follows. ``rs_ready`` is then held low until issue stops
+       (16 to 20 lookups outstanding), and ``ex_ready`` likewise with only exceptions offered.
+   * - ``+test=follow``
+     - A new flow repeated 1 to 20 lookups later in every slice, five new flows in one set,
+       bursts of 16 new flows to one slice with repeats right behind, and 2,500 lookups biased
+       to recent flows. The issue span of one burst pattern is compared before and after.
+   * - ``+test=aging``
+     - With ``AGE_LIMIT`` 3 and 512-cycle epochs: full sets with ways refreshed in different
+       epochs, eviction of the oldest aged way, a soak of hits and new flows in 16 sets over six
+       epochs, and ages taken across the epoch wrap from 255 to 1. Then ``AGE_LIMIT`` 0, where
+       only pending claims and queued writes spare a way.
+   * - ``+test=directed``
+     - The check-value flow of the interface note (R8). R1: twelve back-to-back hits after an
+       epoch step and a flip, with one refresh, so that later evictions spare the flow. R2: a
+       new flow at one lookup in four over five epochs with a competing new flow, and a burst
+       that shows the pending table drained.
+   * - ``+test=overflow``
+     - R3 in full, and a clear refused after an exception since the mark. Ten new flows are
+       sent at offsets around an ``OVF_MARK`` and six around an ``OVF_CLEAR``, and the run ends
+       with ``OVF_CLEAR`` of every set.
+   * - ``+test=table``
+     - Read-back of the shadow bank. R7: two entries of one row, and a write that replaces the
+       entry. A shadow write, a flip and a write in ring order, then a new flow on that entry.
+       Six flips under traffic of new flows, read-only and unused addresses, field masks, and
+       ``CTRL.enable`` cleared and set under traffic.
+   * - ``+test=resets``
+     - R4, R6: a core reset alone in mid-traffic with back-pressure, a read during the reset
+       dropped and counted, the reset values, the full firmware sequence and the first lookup
+       as ``lk_ready`` rises. A ring reset alone under back-to-back lookups, with frames in
+       every slot after its release. Both resets together.
+   * - ``+test=reset_sweep +seed=1`` / ``2`` / ``3``
+     - R5: a core reset, a ring reset, or both, at the minimum length, asserted at every offset
+       from -3 to 14 clk cycles after a burst of four commands (table write, flip, two table
+       writes) reaches the ring input. Afterwards both entries in both banks and the bank select
+       must be explained by one prefix of the burst.
+   * - ``+test=ring``
+     - 400 frames for other nodes, responses and reserved frames of every hop, and ring-local
+       reads. Core reads whose responses wait behind 30 frames. Floods of 48 writes and 32
+       reads, and runs of reads behind a full response FIFO, where every request lands or is
+       counted as dropped. Requests and two ``RING_STATUS`` reads during a core reset, and a
+       ring reset that clears ``RING_DROPS``.
+
+Known limits
+------------
+
+* The exact edge at which a command executes is not visible at the ports. The bench therefore
+  cannot tell a query in the same cycle as a flip from one a cycle later, nor an exception in
+  the same cycle as an ``OVF_MARK`` or ``OVF_CLEAR`` from one a cycle away. These races are
+  swept by offset and judged for consistency: the bank of every result, and an accepted clear
+  only when the ``EXCEPTIONS`` read after the mark counted every racing exception.
+* ``lu_hold`` and the credits are internal. Issue timing is checked only where no write, credit
+  or FIFO limit can apply, and the credit state by comparing the issue span of one burst pattern
+  before and after a case.
+* By the latch rule and the observed reads, more than four writes are sometimes queued in one
+  slice under bursts of new flows. The interface note's one-cycle ``lu_hold`` cannot keep a
+  four-entry buffer from that, so the bench counts such edges and prints a note. That no write
+  is lost is checked by the lookups that follow.
+* The epoch boundary is known to about 35 edges, so lookups pause around each boundary in the
+  short-epoch runs, and runs with back-pressure use long epochs.
+* The core takes commands faster than the ring delivers them, and every consumed slot frees a
+  waiting response, so no stimulus at the ports has filled the command FIFO. The floods check
+  that each request lands or is counted, but a drop for a full FIFO has not been seen.
+* The table read of a request that loses the race with a core reset may or may not answer, and
+  a command in the crossing at a reset may or may not execute. These are resolved by reading
+  the affected state back.
+* Gate-level runs are judged like RTL runs. Banks after a core reset are taken to keep their
+  contents, as the interface note states, and a result from an entry never written fails.

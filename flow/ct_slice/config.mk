@@ -1,0 +1,55 @@
+# DESIGN
+export DESIGN_NAME = ct_slice
+export PLATFORM = asap7
+LEVEL_DIR := $(abspath $(dir $(DESIGN_CONFIG)))
+export FLOW_DIR := $(abspath $(LEVEL_DIR)/..)
+REPO_DIR := $(abspath $(FLOW_DIR)/..)
+
+export SDC_FILE = $(REPO_DIR)/constraints/ct_slice.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 943
+
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+
+export ASAP7_USE_VT = LVT RVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M5
+
+# SYNTHESIS
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export SYNTH_ARGS = -noabc
+export ADDER_MAP_FILE =
+export SYNTH_MEMORY_MAX_BITS = 65536
+
+# FLOORPLAN
+# 1668 sites by 676 rows (16,440 um2), as derived in runs/README.rst. The
+# margins keep the rails and straps off the die edge, where they would become
+# pins, and keep the rows and the SRAMs' M4 pins on the tracks.
+export DIE_AREA = 0 0 90.288 186.84
+export CORE_AREA = 0.108 2.16 90.18 184.68
+export FOOTPRINT_TCL = $(LEVEL_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/scan_swap.tcl
+export SCAN_PLAIN_MODULES = ct_sync
+export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macros.tcl
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 1.0
+export MACRO_ROWS_HALO_Y = 1.0
+export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
+
+# PLACEMENT
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/connect_supplies.tcl
+export POST_RESIZE_TCL = $(FLOW_DIR)/scripts/connect_supplies.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/place_repair.tcl
+export PLACE_DENSITY = 0.60
+export HOLD_SLACK_MARGIN = 20
+
+# VIEWS
+# Only the views take the typical corner.
+export TYP_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)

@@ -1,0 +1,63 @@
+# DESIGN
+export DESIGN_NAME = ct_top
+export PLATFORM = asap7
+LEVEL_DIR := $(abspath $(dir $(DESIGN_CONFIG)))
+export FLOW_DIR := $(abspath $(LEVEL_DIR)/..)
+REPO_DIR := $(abspath $(FLOW_DIR)/..)
+
+export SDC_FILE = $(REPO_DIR)/constraints/ct_top.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 943
+
+# The slice comes as the placed slice's views, one Liberty file a corner.
+SLICE_VIEWS ?= $(REPO_DIR)/build/flow/ct_slice/results/asap7/ct_slice/$(FLOW_VARIANT)/views
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_256x256.lef $(SLICE_VIEWS)/ct_slice.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib $(SLICE_VIEWS)/ct_slice_slow.lib
+
+export ASAP7_USE_VT = LVT RVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib \
+  $(SLICE_VIEWS)/ct_slice_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib \
+  $(SLICE_VIEWS)/ct_slice_fast.lib
+
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# SYNTHESIS
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export SYNTH_ARGS = -noabc
+export ADDER_MAP_FILE =
+export SYNTH_MEMORY_MAX_BITS = 65536
+
+# FLOORPLAN
+# 1.29:1, as derived in runs/README.rst. The slices fill the core's width
+# with three 11.664 um channels; 1148 rows keep the table SRAMs' pins on the
+# M4 tracks.
+export DIE_AREA = 0 0 406.512 314.28
+export CORE_AREA = 5.184 2.16 401.328 312.12
+export SOUTH_STRIP = 32.94
+export TABLE_CHANNEL = 10.0
+export PIN_ORDER_FILE = $(LEVEL_DIR)/pin_order.txt
+export FOOTPRINT_TCL = $(LEVEL_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/scan_swap.tcl
+export SCAN_PLAIN_MODULES = ct_sync ct_reset_sync
+export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macros.tcl
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 1.0
+export MACRO_ROWS_HALO_Y = 1.0
+export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
+
+# CHECKS
+# The slices tie their scan outputs low until the chains are stitched, so their
+# views have no arc to these pins.
+export UNCONSTRAINED_WAIVER = scan_out*
+
+# PLACEMENT
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/connect_supplies.tcl
+export POST_RESIZE_TCL = $(FLOW_DIR)/scripts/connect_supplies.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/place_repair.tcl
+export PLACE_DENSITY = 0.60
+export HOLD_SLACK_MARGIN = 20

@@ -1,0 +1,163 @@
+ifndef FLOW_HOME
+$(error FLOW_HOME must point at the OpenROAD-flow-scripts flow folder)
+endif
+
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+REPO_DIR := $(abspath $(FLOW_DIR)/..)
+BUILD_DIR ?= $(REPO_DIR)/build/flow
+VARIANT ?= base
+PYTHON ?= $(or $(PYTHON_EXE),python3)
+OPENROAD ?= openroad
+
+# Every ORFS and OpenROAD run takes eight threads.
+NUM_CORES := 8
+# DFFHQx4 has no scan twin; the platform sets this list, so it goes on the command line.
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+
+SHELL := /usr/bin/env bash
+.SHELLFLAGS := -o pipefail -ec
+.SUFFIXES:
+.DELETE_ON_ERROR:
+.SECONDEXPANSION:
+
+# RTL
+rtl_files = $(shell cd $(REPO_DIR) && $(PYTHON) $(FLOW_DIR)/scripts/rtl_files.py $(1))
+ct_slice_rtl ?= $(call rtl_files,designs/ct_slice.json rtl/ct_pkg.sv rtl/ct_slice*.sv rtl/ct_sram_256x128.sv rtl/ct_clock_gate.sv rtl/ct_sync.sv)
+ct_top_rtl ?= $(call rtl_files,design.json rtl/ct_pkg.sv rtl/ct_*.sv --hardened designs/ct_slice.json)
+
+# LEVELS
+work = $(BUILD_DIR)/$(1)
+results = $(BUILD_DIR)/$(1)/results/asap7/$(1)/$(VARIANT)
+logs = $(BUILD_DIR)/$(1)/logs/asap7/$(1)/$(VARIANT)
+stamps = $(BUILD_DIR)/$(1)/stamps/$(VARIANT)
+checks = $(BUILD_DIR)/$(1)/checks/$(VARIANT)
+
+orfs = cd $(FLOW_HOME) && MAKEFLAGS= make --no-print-directory \
+  DESIGN_CONFIG=$(FLOW_DIR)/$(1)/config.mk WORK_HOME=$(call work,$(1)) FLOW_VARIANT=$(VARIANT) \
+  NUM_CORES=$(NUM_CORES) 'DONT_USE_CELLS=$(DONT_USE_CELLS)' SLICE_VIEWS=$(ct_slice_views) \
+  VERILOG_FILES='$(addprefix $(REPO_DIR)/,$($(1)_rtl))' $(ORFS_ARGS)
+
+key = cd $(REPO_DIR) && $(PYTHON) flow/scripts/stage_key.py
+
+# The top takes the slice's placed views.
+ct_slice_views = $(BUILD_DIR)/ct_slice/results/asap7/ct_slice/$(VARIANT)/views
+ct_top_slice_views = $(addprefix $(ct_slice_views)/,ct_slice.lef ct_slice_slow.lib ct_slice_fast.lib)
+
+ct_slice_floorplan_inputs = flow/ct_slice/pins.tcl flow/ct_slice/macros.tcl flow/ct_slice/pdn.tcl
+ct_top_floorplan_inputs = flow/ct_top/pins.tcl flow/ct_top/pin_order.txt flow/ct_top/macros.tcl flow/ct_top/pdn.tcl
+ct_slice_synth_inputs =
+ct_top_synth_inputs = $(ct_top_slice_views)
+
+.PHONY: FORCE
+FORCE:
+
+# SYNTHESIS
+$(BUILD_DIR)/%/stamps/$(VARIANT)/synth.key: FORCE $$($$*_synth_inputs)
+	$(key) $@ $($*_rtl) constraints/$*.sdc flow/$*/config.mk:DESIGN flow/$*/config.mk:SYNTHESIS \
+	  '=$(DONT_USE_CELLS)' $($*_synth_inputs)
+
+$(BUILD_DIR)/%/stamps/$(VARIANT)/synth.done: $$(@D)/synth.key
+	$(call orfs,$*) do-yosys-canonicalize do-yosys do-1_synth
+	$(PYTHON) $(FLOW_DIR)/scripts/stage_key.py $@ $(call results,$*)/1_2_yosys.v $(call results,$*)/1_synth.sdc
+
+# FLOORPLAN, MACROS, TAPS AND POWER GRID
+$(BUILD_DIR)/%/stamps/$(VARIANT)/floorplan.key: FORCE $$(@D)/synth.done
+	$(key) $@ $(@D)/synth.done flow/$*/config.mk:DESIGN flow/$*/config.mk:FLOORPLAN \
+	  flow/scripts/pins.tcl flow/scripts/scan_swap.tcl $($*_floorplan_inputs)
+
+$(BUILD_DIR)/%/stamps/$(VARIANT)/floorplan.done: $$(@D)/floorplan.key
+	$(call orfs,$*) do-floorplan
+	cp $< $@
+
+# GLOBAL PLACEMENT
+$(BUILD_DIR)/%/stamps/$(VARIANT)/gpl.key: FORCE $$(@D)/floorplan.done
+	$(key) $@ $(@D)/floorplan.done flow/$*/config.mk:DESIGN flow/$*/config.mk:PLACEMENT \
+	  flow/scripts/connect_supplies.tcl flow/scripts/place_repair.tcl
+
+$(BUILD_DIR)/%/stamps/$(VARIANT)/gpl.done: $$(@D)/gpl.key
+	$(call orfs,$*) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	cp $< $@
+
+# RESIZING AND DETAILED PLACEMENT
+$(BUILD_DIR)/%/stamps/$(VARIANT)/place.done: $$(@D)/gpl.done
+	$(call orfs,$*) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	cp $< $@
+
+# CHECKS AND REPORTS
+check_floorplan = $(OPENROAD) -no_init -no_splash -threads $(NUM_CORES) -exit scripts/check_floorplan.tcl
+# These run in the ORFS environment, which gives them the corners' libraries.
+orfs_run = $(call orfs,$(1)) run RUN_SCRIPT=$(FLOW_DIR)/scripts/$(2).tcl RUN_LOG_NAME_STEM=$(3)
+
+$(BUILD_DIR)/%/checks/$(VARIANT)/gpl.pass: $$(call stamps,$$*)/gpl.done flow/scripts/check_stage.tcl \
+    scripts/check_floorplan.tcl constraints/$$*.sdc flow/$$*/config.mk
+	$(call orfs_run,$*,check_stage,check_gpl) CHECK_STAGE=gpl
+	cd $(REPO_DIR) && CHECK_ODB=$(call results,$*)/3_3_place_gp.odb CHECK_CONFIG=flow/$*/config.mk CHECK_GLOBAL=1 \
+	  $(check_floorplan) 2>&1 | tee $(call logs,$*)/check_floorplan_gpl.log
+	mkdir -p $(@D) && touch $@
+
+$(BUILD_DIR)/%/checks/$(VARIANT)/place.pass: $$(call stamps,$$*)/place.done flow/scripts/check_stage.tcl \
+    scripts/check_floorplan.tcl constraints/$$*.sdc flow/$$*/config.mk
+	$(call orfs_run,$*,check_stage,check_place) CHECK_STAGE=place
+	cd $(REPO_DIR) && CHECK_ODB=$(call results,$*)/3_place.odb CHECK_CONFIG=flow/$*/config.mk \
+	  $(check_floorplan) 2>&1 | tee $(call logs,$*)/check_floorplan.log
+	mkdir -p $(@D) && touch $@
+
+$(BUILD_DIR)/%/checks/$(VARIANT)/report.done: $$(@D)/place.pass flow/scripts/report_place.tcl
+	$(call orfs_run,$*,report_place,report_place) REPORT_PNG=$(call checks,$*)/$*_place.png
+	touch $@
+
+# SLICE VIEWS FOR THE TOP
+# One corner a session: with several loaded, every view gets the slow clock-to-output.
+$(ct_slice_views)/ct_slice_%.lib: $(call stamps,ct_slice)/place.done flow/scripts/write_views.tcl constraints/ct_slice.sdc
+	mkdir -p $(@D)
+	$(call orfs_run,ct_slice,write_views,views_$*) CORNERS=$* VIEWS_DIR=$(@D) ABSTRACT_SOURCE=3_place
+
+$(ct_slice_views)/ct_slice.lef: $(ct_slice_views)/ct_slice_slow.lib
+
+# TARGETS
+level_targets = synth floorplan gpl place
+.PHONY: $(foreach level,slice top,$(addprefix $(level)-,$(level_targets) check report)) slice-views \
+  floorplan-selftest stage-selftest
+
+slice-synth: $(call stamps,ct_slice)/synth.done
+slice-floorplan: $(call stamps,ct_slice)/floorplan.done
+slice-gpl: $(call checks,ct_slice)/gpl.pass
+slice-place: $(call stamps,ct_slice)/place.done
+slice-check: $(call checks,ct_slice)/place.pass
+slice-report: $(call checks,ct_slice)/report.done
+slice-views: $(ct_top_slice_views) $(ct_slice_views)/ct_slice_typ.lib
+
+top-synth: $(call stamps,ct_top)/synth.done
+top-floorplan: $(call stamps,ct_top)/floorplan.done
+top-gpl: $(call checks,ct_top)/gpl.pass
+top-place: $(call stamps,ct_top)/place.done
+top-check: $(call checks,ct_top)/place.pass
+top-report: $(call checks,ct_top)/report.done
+
+# The floorplan check must reject each bad case under tests/cases/floorplan_*,
+# each applied to the globally placed slice, and say why.
+floorplan-selftest: $(call checks,ct_slice)/gpl.pass
+	cd $(REPO_DIR) && mkdir -p $(call checks,ct_slice) && for case in tests/cases/floorplan_*/; do \
+	  log=$(call checks,ct_slice)/selftest_$$(basename $$case).log; \
+	  if env CHECK_ODB=$(call results,ct_slice)/3_3_place_gp.odb CHECK_CONFIG=flow/ct_slice/config.mk CHECK_GLOBAL=1 \
+	      $$(cat $$case/case.env) $(check_floorplan) > $$log 2>&1; then \
+	    echo "FAIL: $$case passed the floorplan check"; exit 1; \
+	  elif ! grep -qF "$$(cat $$case/expect)" $$log; then \
+	    echo "FAIL: $$case was rejected without '$$(cat $$case/expect)'"; tail -20 $$log; exit 1; \
+	  fi; \
+	  echo "ok: $$case rejected: $$(grep -F "$$(cat $$case/expect)" $$log | head -1)"; \
+	done
+
+# The stage check must reject each bad case under flow/tests/stage_*, each
+# applied to the globally placed slice, and say why.
+stage-selftest: $(call checks,ct_slice)/gpl.pass
+	mkdir -p $(call checks,ct_slice) && cd $(REPO_DIR) && for case in flow/tests/stage_*/; do \
+	  name=$$(basename $$case); log=$(call checks,ct_slice)/selftest_$$name.log; \
+	  settings=$$(sed 's|=|=$(REPO_DIR)/|' $$case/case.env) && test -n "$$settings" || exit 1; \
+	  if ( $(call orfs_run,ct_slice,check_stage,selftest_$$name) CHECK_STAGE=gpl $$settings ) > $$log 2>&1; then \
+	    echo "FAIL: $$case passed the stage check"; exit 1; \
+	  elif ! grep -qF "$$(cat $$case/expect)" $$log; then \
+	    echo "FAIL: $$case was rejected without '$$(cat $$case/expect)'"; tail -20 $$log; exit 1; \
+	  fi; \
+	  echo "ok: $$case rejected: $$(grep -F "$$(cat $$case/expect)" $$log | head -1)"; \
+	done

@@ -1,0 +1,2 @@
+# Cells added by the step get their supplies.
+global_connect

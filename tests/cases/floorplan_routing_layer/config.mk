@@ -1,0 +1,6 @@
+# DESIGN
+export MAX_ROUTING_LAYER = M6
+
+# FLOORPLAN
+export MACRO_ROWS_HALO_X = 1.0
+export MACRO_ROWS_HALO_Y = 1.0

@@ -1,0 +1,42 @@
+export FLOW_HOME ?= /opt/orfs/flow
+.DEFAULT_GOAL := ci
+
+include flow/flow.mk
+
+SIGNOFF ?= signoff
+SIGNOFF_CORES := 8
+SIGNOFF_DIR := build/signoff
+LEVELS := ct_slice ct_top
+
+slice_gpl_odb = $(call results,ct_slice)/3_3_place_gp.odb
+top_synth_v = $(call results,ct_top)/1_2_yosys.v
+
+.PHONY: ci function early model signoff clean-signoff $(addprefix function-,$(LEVELS)) early-slice early-top
+
+# FUNCTION
+# Lock, design, bench and mutants at each level, with the slice tested where it stands.
+function: $(addprefix function-,$(LEVELS))
+
+function-%:
+	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants \
+	  --out $(SIGNOFF_DIR)/function_$*
+
+# EARLY
+# Constraints and taps of the placed slice, and constraints of the synthesized top.
+early: early-slice early-top
+
+early-slice: slice-gpl
+	$(SIGNOFF) run signoff/ct_slice.toml -j $(SIGNOFF_CORES) --early $(slice_gpl_odb) \
+	  --out $(SIGNOFF_DIR)/early_ct_slice
+
+early-top: top-synth slice-views
+	$(SIGNOFF) run signoff/ct_top.toml -j $(SIGNOFF_CORES) --early $(top_synth_v) \
+	  --out $(SIGNOFF_DIR)/early_ct_top
+
+# MODELS
+# Murphi models of the ordering rules; outside CI.
+model:
+	$(MAKE) -C model
+
+# CONTINUOUS INTEGRATION
+ci: function slice-check floorplan-selftest stage-selftest early

@@ -17,7 +17,7 @@ top_synth_v = $(call results,ct_top)/1_2_yosys.v
 # Lock, design, bench and mutants at each level, with the slice tested where it stands.
 function: $(addprefix function-,$(LEVELS))
 
-function-%:
+$(addprefix function-,$(LEVELS)): function-%:
 	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants \
 	  --out $(SIGNOFF_DIR)/function_$*
 

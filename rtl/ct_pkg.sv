@@ -1,7 +1,7 @@
 // Sizes and codes shared by the top and the slices.
 package ct_pkg;
 
-  localparam int PENDING = 16;            // pending entries per slice, 8 to 24
+  localparam int PENDING = 21;            // pending entries per slice, 8 to 24
   localparam int ENTRY_BITS = 5;
   localparam int KEY_BITS = 104;
   localparam int SETS = 256;

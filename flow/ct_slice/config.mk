@@ -29,11 +29,11 @@ export ADDER_MAP_FILE =
 export SYNTH_MEMORY_MAX_BITS = 65536
 
 # FLOORPLAN
-# 1668 sites by 676 rows (16,440 um2), as derived in runs/README.rst. The
+# 1716 sites by 692 rows (17,313 um2), as derived in runs/README.rst. The
 # margins keep the rails and straps off the die edge, where they would become
 # pins, and keep the rows and the SRAMs' M4 pins on the tracks.
-export DIE_AREA = 0 0 90.288 186.84
-export CORE_AREA = 0.108 2.16 90.18 184.68
+export DIE_AREA = 0 0 92.88 191.16
+export CORE_AREA = 0.108 2.16 92.772 189.0
 export FOOTPRINT_TCL = $(LEVEL_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/scan_swap.tcl
 export SCAN_PLAIN_MODULES = ct_sync

@@ -33,11 +33,11 @@ export ADDER_MAP_FILE =
 export SYNTH_MEMORY_MAX_BITS = 65536
 
 # FLOORPLAN
-# 1.29:1, as derived in runs/README.rst. The slices fill the core's width
-# with three 11.664 um channels; 1148 rows keep the table SRAMs' pins on the
+# 1.31:1, as derived in runs/README.rst. The slices fill the core's width
+# with three 11.664 um channels; 1164 rows keep the table SRAMs' pins on the
 # M4 tracks.
-export DIE_AREA = 0 0 406.512 314.28
-export CORE_AREA = 5.184 2.16 401.328 312.12
+export DIE_AREA = 0 0 416.88 318.6
+export CORE_AREA = 5.184 2.16 411.696 316.44
 export SOUTH_STRIP = 32.94
 export TABLE_CHANNEL = 10.0
 export PIN_ORDER_FILE = $(LEVEL_DIR)/pin_order.txt

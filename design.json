@@ -82,7 +82,8 @@
   "model": "tb/ct_model.sv",
   "macros": [
     "fakeram7_256x256",
-    "fakeram_256x128"
+    "fakeram_256x128",
+    "ct_slice"
   ],
   "platform": "asap7",
   "flow": {

@@ -239,7 +239,7 @@ edge; writes still queued act through the held and claimed rules above.
 Pending entries
 ~~~~~~~~~~~~~~~
 
-Each slice has ``PENDING`` (16) pending entries. An entry is allocated by a new verdict. When
+Each slice has ``PENDING`` (21) pending entries. An entry is allocated by a new verdict. When
 the backend arrives, an install of ``{key, backend, epoch}`` into the claimed way is queued. The
 entry stays live for every lookup whose set read came before the install was written. A lookup
 that reads the set after that write finds the way, hits and refreshes it as usual, so a steady

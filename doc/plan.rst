@@ -113,7 +113,8 @@ reaches ``PENDING``.
 With 16 FIFO words and nine lookups in flight between issue and merge, issue is not limited by
 the FIFOs while both output links are ready. A slice has at most four lookups between issue and
 verdict, and a pending entry lives about eight cycles, so 16 entries stall issue only under
-bursts of new flows to one slice. ``PENDING`` may be set from 8 to 24 in ``ct_pkg``.
+bursts of new flows to one slice. ``PENDING`` may be set from 8 to 24 in ``ct_pkg``. It is 21,
+the value that brings the placed design nearest its planned 112,000 cells.
 
 Slice
 -----
@@ -218,7 +219,9 @@ the growth seen after placement + 5,618 um2 of SRAM) / 0.54. With about 3,100 um
 in two columns of two (168 um) flush with the west and east core edges, the west column mirrored
 so that all pins (M4, on one long edge) face the logic between the columns. Lookup, result,
 credit and configuration pins sit on the south edge, query and response pins on the north edge.
-The measured figures are in runs/.
+With ``PENDING`` at 21 the placed slice holds about 3,755 um2 of cells and taps, which gives a core
+of 92.66 x 186.84 um (17,313 um2) and a die of 92.88 x 191.16 um. The derivation and the
+measured figures are in runs/.
 
 Top
 ~~~
@@ -228,9 +231,10 @@ four slices stand in one row with channels of at most 12 um, so every slice face
 strip. The south strip holds the pins, dispatch, delay line, merge and both FIFOs, with the
 dispatch in the middle. The north strip holds the backend table, centred over the middle channel
 so that the farthest slice is about 200 um away, and the ring node, crossings, registers and
-epoch counter at its east end beside the ring pins. With a slice of 89 x 182 um, four slices and
-three 12 um channels are 392 um wide; with 5 um margins the die is 402 um, and 309 um tall
-leaves about 90 um for the north strip (the 84 um SRAMs) and 35 um for the south strip.
+epoch counter at its east end beside the ring pins. With the slice die of 92.88 x 191.16 um,
+four slices and three 11.66 um channels are 406.5 um wide, and with 5.18 um margins the die is
+416.88 um. A height of 318.6 um leaves about 90 um for the north strip (the 84 um SRAMs) and
+33 um for the south strip, so the top is 1.31:1.
 
 The south pins are grouped by link, bits in ascending order from west to east, in the order of
 the committed pin-order file that the floorplan script reads and that ships with the views.

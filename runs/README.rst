@@ -14,28 +14,28 @@ Sizes
 Slice
 ~~~~~
 
-The slice's core was set once from its first synthesis. The synthesized cells took 2,617 um2,
-and the scan flops add 4,100 x 0.073 um2 = 299 um2. The first placement (see
-``ct_slice_first_place.rst``) grew these 2,916 um2 to 3,224 um2 with the taps, or 10.6%. The
-core is then (3,224 + 5,618) / 0.54 = 16,374 um2, which we round to 1,668 sites by 676 rows,
-90.07 x 182.52 um (16,440 um2).
+The slice's core was first set from its first synthesis at ``PENDING`` = 16. The synthesized
+cells took 2,617 um2, and the scan flops add 4,100 x 0.073 um2 = 299 um2. The first placement
+(see ``ct_slice_first_place.rst``) grew these 2,916 um2 to 3,224 um2 with the taps, or 10.6%,
+and the core was (3,224 + 5,618) / 0.54 = 16,374 um2, rounded to 1,668 sites by 676 rows.
 
-The width follows from the top: four slices, three channels and the margins must give the
-top its 1.3:1 with a 35 um south strip and a 90 um north strip. The row count is 4 modulo 8,
-so that the M4 pins of the north SRAMs, flipped against the north edge, fall on tracks. The die
-adds 0.108 um each side and 2.16 um top and bottom, which keeps the rails and straps off the die
-edge (where they would become pins) and the rows and SRAM pins on their grids: 90.29 x 186.84
-um.
+``PENDING`` then went to 21 (``ct_slice_pending.rst``), and the core was sized again from the
+measured cost of an entry: (3,728 + 5,618) / 0.54 = 17,307 um2, which we round to 1,716 sites by
+692 rows, 92.66 x 186.84 um (17,313 um2). Both sides grew alike so that the top keeps its
+1.3:1 with a 33 um south strip and a 90 um north strip. The row count is 4 modulo 8, so that the
+M4 pins of the north SRAMs, flipped against the north edge, fall on tracks. The die adds 0.108
+um each side and 2.16 um top and bottom, which keeps the rails and straps off the die edge (where
+they would become pins) and the rows and SRAM pins on their grids: 92.88 x 191.16 um.
 
-The placed slice holds 3,295 um2 of cells and taps, 54.2% with the SRAMs. The floorplan check
-allows 54% with 6 points below (tree and repairs come later) and 4 above.
+The placed slice at 21 holds 3,755 um2 of cells and taps, 54.1% with the SRAMs. The floorplan
+check allows 54% with 6 points below (tree and repairs come later) and 4 above.
 
 Top
 ~~~
 
-* Width: 4 x 90.288 + 3 x 11.664 (channels) + 2 x 5.184 (margins) = 406.512 um.
-* Height: 2.16 + 32.94 (south strip) + 186.84 (slices) + 6.18 + 84 (table SRAMs) + 2.16 =
-  314.28 um, 1.29:1. The 1,148 rows are again 4 modulo 8 for the table SRAMs' pins.
+* Width: 4 x 92.88 + 3 x 11.664 (channels) + 2 x 5.184 (margins) = 416.88 um.
+* Height: 2.16 + 32.94 (south strip) + 191.16 (slices) + 6.18 + 84 (table SRAMs) + 2.16 =
+  318.6 um, 1.31:1. The 1,164 rows are again 4 modulo 8 for the table SRAMs' pins.
 
 The table SRAMs stand in two facing pairs, one bank each, with a 10 um channel between the
 SRAMs of a pair, centred over the middle slice channel.
@@ -47,24 +47,34 @@ Cell counts
    :header-rows: 1
 
    * - level
-     - first synthesis
-     - first placement
-     - latest placement
+     - first synthesis (16)
+     - first placement (16)
+     - placement at ``PENDING`` 16
+     - placement at ``PENDING`` 21
      - plan
    * - ``ct_slice``
      - 17,120
      - 19,220
      - 19,697
+     - 22,201
      - 24,000
    * - ``ct_top``
      - 23,769
      - 24,386
      - 24,386
+     - 24,879
      - 16,000
+   * - design (four slices)
+     -
+     -
+     - 103,174
+     - 113,683
+     - 112,000
 
-Counts are standard cells without taps (2,056 a slice, 9,277 at the top). With four slices the
-design holds 103,174 placed cells against the planned 112,000, at ``PENDING`` = 16. The slice
-is 18% under its plan and the top 52% over it.
+Counts are standard cells without taps (2,112 a slice and 9,758 at the top at 21). At
+``PENDING`` = 21 the design is 1.5% over its plan; 20 would have left it 1.5% under (110,334,
+from the trial of ``ct_slice_pending.rst``). The slice is 7% under its plan and the top 55% over
+it, mostly because the top's FIFOs, delay line and input buffer are flip-flops.
 
 Runs
 ----
@@ -128,9 +138,55 @@ Runs
      - 0.192
      - 0
      - 4,003
+   * - slice at ``PENDING`` 20, sizing trial (``ct_slice_pending.rst``)
+     - 3_place
+     - -4.9
+     -
+     -
+     -
+     - 0
+     - 3,641
+   * - slice at ``PENDING`` 21, resized core (``ct_slice_pending.rst``)
+     - 3_place, views
+     - +0.5
+     - 0
+     - +6.0
+     - 0.195
+     - 0
+     - 3,755
+   * - top with the slice at 21, 416.88 x 318.6 um
+     - 3_place
+     - -3.2
+     - -9.8
+     - +8.4
+     - 0.190
+     - 0
+     - 4,087
 
 Overflow is the global placer's final density overflow. There is no routing yet, so the
 DRC count is that of ``check_placement``.
 
-Pictures: ``ct_slice_place.png`` and ``ct_top_place.png`` show the placed levels (cells grey,
-SRAMs green, slices red).
+Pictures: ``ct_slice_place.png`` and ``ct_top_place.png`` show the placed levels at ``PENDING``
+21 (cells grey, SRAMs green, slices red).
+
+Function
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - check (``make function-LEVEL``)
+     - ``ct_slice``
+     - ``ct_top``
+   * - bench, 12 runs
+     - pass, 995 lookups per 1,000 cycles
+     - pass
+   * - mutants, all
+     - 18 of 30 (bar 26)
+     - 26 of 30
+   * - mutants, control
+     - 15 of 20 (bar 14)
+     - 18 of 20
+
+These come from a run of ``.ci/run`` on a clean clone at ``PENDING`` 21. The slice's survivors
+are listed in ``tb/pending``.

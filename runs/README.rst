@@ -189,4 +189,4 @@ Function
      - 18 of 20
 
 These come from a run of ``.ci/run`` on a clean clone at ``PENDING`` 21. The slice's survivors
-are listed in ``tb/pending``.
+are listed in ``signoff/pending``.

@@ -13,7 +13,7 @@ clears overflowed sets through a 36-bit register ring. The target is ASAP7 at 1.
 This revision is a trial netlist: full-size RTL, testbench, reference model and Murphi models,
 constraints for both modes, and both levels synthesized and placed at 0.943 ns. Clock trees,
 scan stitching, routing, GDS and a full sign-off run are not done yet, so **nothing is signed
-off**. Open items stand in `tb/pending` and `signoff/pending` with their figures.
+off**. Open items stand in `signoff/pending` with their figures.
 
 The figures below come from commit "PENDING 21 and the slice and top outlines that follow from
 it" and its successors, at `PENDING` = 21. Timing is at the slow corner after placement, with

@@ -35,7 +35,7 @@ findings S1 to S6. The last column names the test or run that covers the finding
      - serious
      - One overflow bit per set, set by an exception of a full set and cleared by firmware. While
        it is set, a miss in the set is an exception.
-     - bench ``test=directed``, case R3; message model
+     - bench ``test=overflow``; message model
    * - R4. After a core reset alone the active bank returns to 0 and the slices raise credits
        within 0.25 us, while a reload through the ring takes 33 us, so new flows get backends from
        an unloaded bank.
@@ -48,7 +48,7 @@ findings S1 to S6. The last column names the test or run that covers the finding
      - serious
      - Both halves of each crossing FIFO are cleared by a two-way handshake while both are blocked
        (see S3).
-     - bench ``test=resets`` and ``test=reset_sweep``
+     - bench ``test=reset_sweep`` (three seeds)
    * - R6. ``rst_n`` falls just after an edge with ``lk_valid`` and ``lk_ready`` high; the lookup is
        transferred as the logic behind it is cleared and never gets a result.
      - minor
@@ -60,22 +60,22 @@ findings S1 to S6. The last column names the test or run that covers the finding
      - minor
      - The project's own SRAM models replace the word and return unknown data after a cycle
        without a read. Every simulation uses them.
-     - bench ``test=table``; Icarus four-state reset run
+     - bench ``test=table``; the Icarus four-state reset run is not written yet
    * - R8. The delay line was two stages longer than the path beside it, so every result carried
        the tag and service of the lookup two earlier.
      - minor
      - The delay line runs from the issue register to the merge, eight stages.
-     - scoreboard, every run
+     - scoreboard, every run; check values in ``test=directed``
    * - R9. The first slice outline (97 x 193 um) was at 46.6% utilization, not 54%.
      - serious
      - The slice core is derived from the first synthesis as (cell area with growth + SRAM area)
        / 0.54. The first estimate is 89 x 182 um and the top 402 x 309 um.
-     - first placed slice, runs/
+     - slice placements at PENDING 16 and 21 (54.2% and 54.1%), runs/
    * - R10. The sign-off command adds the SRAM power allowance to the SRAM views' own power, so a
        256x128 is analysed at about 6 mW.
      - minor
      - Not changed: the analysis is then at least as severe as the specified 3 and 5 mW.
-     - first full sign-off run
+     - first full sign-off run, not run yet
    * - S1. An overflow clear takes effect while an exception of the set is still in the exception
        FIFO or firmware's queue. The flow's next packet finds an aged way and is installed, and
        firmware later pins the same flow, so it has two owners.
@@ -113,7 +113,7 @@ findings S1 to S6. The last column names the test or run that covers the finding
      - The top's sign-off charges each slice instance with the slice's own run's power, SRAMs
        included, which is the sign-off command's default for a hardened block. The top's
        configuration overrides no slice power.
-     - first full sign-off run of the top
+     - first full sign-off run of the top, not run yet
    * - S6. A read response copies hop 0 from its request, so the second block on the ring acts on
        it and firmware never sees the data; a hop-0 write forwarded literally would be executed
        twice.

@@ -141,21 +141,31 @@ Each run is a separate simulation, and the plusargs below are the whole list.
        exceptions and recent flows give follows. ``rs_ready`` is then held low until issue stops
        (16 to 20 lookups outstanding), and ``ex_ready`` likewise with only exceptions offered.
    * - ``+test=follow``
-     - A new flow repeated 1 to 20 lookups later in every slice, five new flows in one set,
-       bursts of 16 new flows to one slice with repeats right behind, and 2,500 lookups biased
-       to recent flows. The issue span of one burst pattern is compared before and after.
+     - New flows in set 0 of every slice and the all-zero tuple straight after reset, which
+       must take way 0. A new flow repeated 1 to 20 lookups later in every slice, five new flows
+       in one set, bursts of 16 new flows to one slice with repeats right behind, and 2,500
+       lookups biased to recent flows. With bank 1 active, every slice then takes two bursts of
+       26 new flows back to back, each with one or two follows right behind it and a hit of an
+       established flow after every fourth one. The flows go to sets in pairs, with the pairing
+       shifted by one in the second burst. The issue span of one burst pattern is compared
+       before and after.
    * - ``+test=aging``
      - With ``AGE_LIMIT`` 3 and 512-cycle epochs: full sets with ways refreshed in different
        epochs, eviction of the oldest aged way, a soak of hits and new flows in 16 sets over six
-       epochs, and ages taken across the epoch wrap from 255 to 1. Then ``AGE_LIMIT`` 0, where
-       only pending claims and queued writes spare a way.
+       epochs, and ages taken across the epoch wrap from 255 to 1. In three more sets filled
+       before the wrap, all ways but one (way 0, 1 or 2) are refreshed after it and left to age
+       for three epochs, and the next new flow must evict the way from the last lap. Then
+       ``AGE_LIMIT`` 0, where only pending claims and queued writes spare a way.
    * - ``+test=directed``
      - The check-value flow of the interface note (R8). R1: twelve back-to-back hits after an
        epoch step and a flip, with one refresh, so that later evictions spare the flow. R2: a
        new flow at one lookup in four over five epochs with a competing new flow, and a burst
        that shows the pending table drained.
    * - ``+test=overflow``
-     - R3 in full, and a clear refused after an exception since the mark. Ten new flows are
+     - R3 in full. Sixteen full sets with their overflow bit set (three per slice, and set 122
+       in every slice where it is still free) are left to age for two epochs, marked and
+       cleared one by one, and each then takes a new flow in way 0. A clear refused after an
+       exception since the mark. Ten new flows are
        sent at offsets around an ``OVF_MARK`` and six around an ``OVF_CLEAR``, and the run ends
        with ``OVF_CLEAR`` of every set.
    * - ``+test=table``
@@ -197,6 +207,13 @@ Known limits
   is lost is checked by the lookups that follow.
 * The epoch boundary is known to about 35 edges, so lookups pause around each boundary in the
   short-epoch runs, and runs with back-pressure use long epochs.
+* No run holds more than eight pending entries in one slice, even with back-to-back new flows
+  to that slice and follows behind them. An install waits only for the hold cycles of the
+  write buffer, so entries are freed about as fast as they are taken. Entries 8 and above are
+  therefore not reached at ``PENDING`` = 21, and their fields are not checked.
+* The model does not judge a new flow that could evict an aged way while the clear of its set
+  executes, because the clear cannot be placed to the cycle. The new flows after a clear are
+  sent once the ``STATUS`` read that follows it has returned.
 * The core takes commands faster than the ring delivers them, and every consumed slot frees a
   waiting response, so no stimulus at the ports has filled the command FIFO. The floods check
   that each request lands or is counted, but a drop for a full FIFO has not been seen.

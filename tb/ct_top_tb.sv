@@ -1780,6 +1780,32 @@ module ct_top_tb;
     ex_mode = 0;
   endtask
 
+  // PENDING TABLE UNDER LOAD
+  // New flows of one slice back to back, each with follows right behind, keep every read slot
+  // of the slice busy, so installs wait for hold cycles and entries pile up. Pairs of new flows
+  // share a set, with the pair phase given by odd, so that each entry meets a claim check.
+  task automatic pending_burst(input int slice, input int odd);
+    logic [111:0] f;
+    logic [111:0] hits [$];
+    int set;
+    foreach (pool[i])
+      if (flow_slice(pool[i]) == slice)
+        hits.push_back(pool[i]);
+    set = fresh_set(slice);
+    for (int i = 0; i < 26; i++) begin
+      if (i % 2 == odd || i < 2)
+        set = fresh_set(slice);
+      f = flow_in(slice, set);
+      void'(send(f));
+      void'(send_any_service(f));
+      if (i % 3 != 0)
+        void'(send_any_service(f));
+      if (i % 4 == 3 && hits.size() > 0)
+        void'(send_any_service(hits[rand_below(hits.size())]));
+    end
+    settle();
+  endtask
+
   // FOLLOW VERSUS HIT
   task automatic test_follow();
     logic [111:0] f;
@@ -1790,6 +1816,18 @@ module ct_top_tb;
     int s;
     int set;
     bring_up(20, 8, 1'b0);
+
+    // set 0 of every slice and the all-zero tuple just after reset, where no entry is live
+    t.delete();
+    for (int sl = 0; sl < 4; sl++)
+      t.push_back(send(flow_in(sl, 0)));
+    t.push_back(send({104'h0, 8'(rand32())}));
+    settle();
+    foreach (t[i]) begin
+      expect_kind(t[i], KIND_NEW, "first new flow after reset");
+      expect_way(t[i], 0, 1'b0, "first new flow after reset");
+    end
+
     pass_default_epoch(40000);
     grow_pool(128);
     burst_span(1, span_before);
@@ -1832,6 +1870,10 @@ module ct_top_tb;
         void'(send_gap(recent[i], 1));
       settle();
     end
+    // pending bursts in every slice, bank 1 active
+    for (int round = 0; round < 2; round++)
+      for (int sl = 0; sl < 4; sl++)
+        pending_burst(sl, round);
     // random mix biased to recent flows
     for (int i = 0; i < 2500; i++) begin
       wait_queue(3);
@@ -1962,9 +2004,9 @@ module ct_top_tb;
     wait_next_epoch();
     epoch_read(e);
     $display("sets filled at epoch %0d", e);
-    for (int i = 0; i < 4; i++) begin
-      sl[i] = i;
-      st[i] = fresh_set(i);
+    for (int i = 0; i < 7; i++) begin
+      sl[i] = i % 4;
+      st[i] = fresh_set(sl[i]);
       fill_set(sl[i], st[i], ways[i]);
     end
     do begin
@@ -1980,6 +2022,23 @@ module ct_top_tb;
     settle();
     for (int i = 0; i < 4; i++)
       expect_kind(t[i], KIND_NEW, "new flow after the epoch wrapped");
+
+    // victim order across the wrap: in set 4 + v only way v keeps its age from the last lap, and
+    // the other ways are refreshed in this lap and then left to age
+    for (int v = 0; v < 3; v++)
+      for (int w = 0; w < 4; w++)
+        if (w != v)
+          void'(send(ways[4 + v][w]));
+    for (int k = 0; k < 3; k++)
+      wait_next_epoch();
+    t.delete();
+    for (int v = 0; v < 3; v++)
+      t.push_back(send(flow_in(sl[4 + v], st[4 + v])));
+    settle();
+    for (int v = 0; v < 3; v++) begin
+      expect_kind(t[v], KIND_NEW, "new flow in a set aged across the wrap");
+      expect_way(t[v], v, 1'b1, "way aged in the last lap goes first");
+    end
 
     // an age limit of 0 makes every valid way aged, so the held rule alone spares new entries
     settle();
@@ -2166,6 +2225,46 @@ module ct_top_tb;
     settle();
     expect_kind(tf, KIND_NEW, "R3 flow after the clear");
     expect_way(tf, 0, 1'b1, "R3 flow after the clear");
+
+    // per-set clears over many sets, set 122 in every slice that has it free
+    begin
+      int clear_slice [$];
+      int clear_set [$];
+      int t [$];
+      for (int sl = 0; sl < 4; sl++) begin
+        if (!set_used[sl][122] && core.free_ways(sl, 122) == 4) begin
+          set_used[sl][122] = 1'b1;
+          clear_slice.push_back(sl);
+          clear_set.push_back(122);
+        end
+        for (int k = 0; k < 3; k++) begin
+          clear_slice.push_back(sl);
+          clear_set.push_back(fresh_set(sl));
+        end
+      end
+      wait_next_epoch();
+      foreach (clear_set[i]) begin
+        fill_set(clear_slice[i], clear_set[i], ways);
+        t.push_back(send(flow_in(clear_slice[i], clear_set[i])));
+      end
+      settle();
+      foreach (t[i])
+        expect_kind(t[i], KIND_EXCEPTION, "flow of a full set");
+      wait_next_epoch();
+      wait_next_epoch();
+      t.delete();
+      foreach (clear_set[i]) begin
+        fw_mark(clear_slice[i], clear_set[i]);
+        read_exceptions();
+        fw_clear(clear_slice[i], clear_set[i]);
+        read_refused();
+        t.push_back(send(flow_in(clear_slice[i], clear_set[i])));
+        settle();
+        expect_kind(t[i], KIND_NEW, $sformatf("flow after the clear of slice %0d set %0d",
+                                              clear_slice[i], clear_set[i]));
+        expect_way(t[i], 0, 1'b1, "flow after the clear");
+      end
+    end
 
     // a clear after an exception since the mark is refused
     s = 1;

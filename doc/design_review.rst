@@ -121,3 +121,12 @@ findings S1 to S6. The last column names the test or run that covers the finding
      - A node removes every request it acts on, and forwards responses and reserved frames
        unchanged whatever their hop.
      - bench ``test=ring``
+   * - S7. With ``PENDING`` at 21, chosen to bring the placed total nearest 112,000 cells, no run
+       holds more than eight live pending entries in a slice, bursts of back-to-back new flows
+       with follows included, because an entry is freed about ten cycles after its allocation.
+       Entries 8 to 20 are never used, and 13 slice mutants there cannot be caught.
+     - serious
+     - Not changed in this revision. ``PENDING`` should be set from the largest number of live
+       entries plus the lookups between issue and verdict, with the cell total then reported
+       under plan, rather than from the cell count.
+     - bench ``test=follow`` bursts; slice mutants in ``signoff/pending``

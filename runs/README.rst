@@ -182,11 +182,13 @@ Function
      - pass, 995 lookups per 1,000 cycles
      - pass
    * - mutants, all
-     - 18 of 30 (bar 26)
+     - 20 of 30 (bar 26)
      - 26 of 30
    * - mutants, control
      - 15 of 20 (bar 14)
      - 18 of 20
 
-These come from a run of ``.ci/run`` on a clean clone at ``PENDING`` 21. The slice's survivors
+These come from a run of ``.ci/run`` on a clean clone at ``PENDING`` 21, and for the slice from
+a later run of ``signoff run signoff/ct_slice.toml --only bench,mutants`` with the bench of
+commit "Bench: bursts of new flows with follows". The slice's survivors
 are listed in ``signoff/pending``.

@@ -29,7 +29,7 @@ uncertainty.
 | top outline | 1.3:1, channels at most 12 um | 1.31:1, 11.66 um | top floorplan |
 | placed cells | about 112,000 | 113,683 (4 x 22,201 + 24,879) | placements at 21 |
 | SLVT share | at most 25% | 0% (LVT and RVT only) | both placements |
-| mutants, slice | 26 of 30, 14 of 20 | 18 of 30, 15 of 20 | `make function-ct_slice` |
+| mutants, slice | 26 of 30, 14 of 20 | 20 of 30, 15 of 20 | `make function-ct_slice` |
 | mutants, top | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 | `make function-ct_top` |
 | Murphi models | no error | 825,304 and 1,286,602 states, no error | `make model` |
 | hold, buffers, IR drop, transition, DRC, LVS | see the limits | not measured yet | |
@@ -40,8 +40,11 @@ four-state reset simulation.
 
 Known weaknesses:
 
-* The slice's bench misses 12 of 30 mutants, most of them in pending entries 8 and above, which
-  the runs do not fill.
+* The slice's bench misses 10 of 30 mutants, most of them in pending entries 8 and above. No
+  run, bursts of new flows to one slice included, ever holds more than eight live entries, so
+  with `PENDING` at 21 (chosen to bring the placed total nearest the plan) entries 8 to 20 are
+  never used. `PENDING` should be set from the measured need instead; see the design review,
+  finding S7.
 * In `func`, `scan_en` and `test_mode` are bounded at ten core periods instead of one. That
   rests on the integration rule that both are static in functional operation; the testbench
   holds them at 0 and no assertion checks the rule at the pins.

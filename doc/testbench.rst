@@ -222,3 +222,11 @@ Known limits
   the affected state back.
 * Gate-level runs are judged like RTL runs. Banks after a core reset are taken to keep their
   contents, as the interface note states, and a result from an entry never written fails.
+
+Planned cases
+-------------
+
+* The ring command that installs a firmware-held flow in a free or aged way (review finding S2)
+  is not built yet. When it is, the overflow run gets a case in which a set overflows, firmware
+  holds a flow of it, installs that flow back through the ring, marks and clears the bit, and
+  the flow's next lookups hit with firmware's backend while a new flow of the set is new.

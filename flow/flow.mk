@@ -148,10 +148,10 @@ floorplan-selftest: $(call checks,ct_slice)/gpl.pass
 	  echo "ok: $$case rejected: $$(grep -F "$$(cat $$case/expect)" $$log | head -1)"; \
 	done
 
-# The stage check must reject each bad case under flow/tests/stage_*, each
+# The stage check must reject each bad case under tests/cases/stage_*, each
 # applied to the globally placed slice, and say why.
 stage-selftest: $(call checks,ct_slice)/gpl.pass
-	mkdir -p $(call checks,ct_slice) && cd $(REPO_DIR) && for case in flow/tests/stage_*/; do \
+	mkdir -p $(call checks,ct_slice) && cd $(REPO_DIR) && for case in tests/cases/stage_*/; do \
 	  name=$$(basename $$case); log=$(call checks,ct_slice)/selftest_$$name.log; \
 	  settings=$$(sed 's|=|=$(REPO_DIR)/|' $$case/case.env) && test -n "$$settings" || exit 1; \
 	  if ( $(call orfs_run,ct_slice,check_stage,selftest_$$name) CHECK_STAGE=gpl $$settings ) > $$log 2>&1; then \

@@ -67,7 +67,7 @@ $(BUILD_DIR)/%/stamps/$(VARIANT)/synth.key: FORCE $$($$*_synth_inputs)
 
 $(BUILD_DIR)/%/stamps/$(VARIANT)/synth.done: $$(@D)/synth.key
 	$(call orfs,$*) do-yosys-canonicalize do-yosys do-1_synth
-	$(PYTHON) $(FLOW_DIR)/scripts/stage_key.py $@ $(call results,$*)/1_2_yosys.v $(call results,$*)/1_synth.sdc
+	$(key) $@ $(call results,$*)/1_2_yosys.v $(call results,$*)/1_synth.sdc
 
 # FLOORPLAN, MACROS, TAPS AND POWER GRID
 $(BUILD_DIR)/%/stamps/$(VARIANT)/floorplan.key: FORCE $$(@D)/synth.done

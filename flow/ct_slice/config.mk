@@ -68,8 +68,10 @@ export CTS_MAX_WIRE_LENGTH = 70
 export PRE_CTS_TCL = $(FLOW_DIR)/scripts/cts_pre.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/scripts/cts_post.tcl
-# Flat timing reads hold inside a block 4 to 6 ps worse than alone.
-export HOLD_SLACK_MARGIN = 10
+# Flat timing reads hold inside a block 4 to 6 ps worse than alone, and the
+# slice of the frozen RTL lost 6 ps of hold at FF from global routing (+10.0)
+# to sign-off (+4.0), so the flow repairs hold to 16 ps.
+export HOLD_SLACK_MARGIN = 16
 export SKIP_REPORT_METRICS = 1
 
 # ROUTING

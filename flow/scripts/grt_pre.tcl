@@ -23,9 +23,27 @@ if {[info commands ::ct_detailed_placement] eq ""} {
 # Setup repair at the top's global routing did not converge on the table SRAMs'
 # write data, so it gets a fixed number of iterations and its last misses go to
 # the ECO.
-if {[info exists ::env(GRT_REPAIR_ITERATIONS)] && [info commands ::ct_repair_timing_helper] eq ""} {
+#
+# SLEWS AFTER TIMING REPAIR
+# The stage repairs slews before timing, and setup and hold repair then left
+# nets over the limit: 116 pins at the end of the slice's global routing, most
+# of them scan-enable pins behind one buffer (112 over at sign-off, up to
+# 172 ps), which a second repair_design on that database fixed with 10 buffers
+# on 5 nets. So the slews are repaired again after timing repair, before the
+# stage legalizes the cells that repair added.
+if {[info commands ::ct_repair_timing_helper] eq ""} {
   rename ::repair_timing_helper ::ct_repair_timing_helper
   proc ::repair_timing_helper {args} {
-    ::ct_repair_timing_helper -max_iterations $::env(GRT_REPAIR_ITERATIONS) {*}$args
+    if {[info exists ::env(GRT_REPAIR_ITERATIONS)]} {
+      set args [list -max_iterations $::env(GRT_REPAIR_ITERATIONS) {*}$args]
+    }
+    ::ct_repair_timing_helper {*}$args
+    estimate_parasitics -global_routing
+    puts "grt_pre: [sta::max_slew_violation_count] slew and\
+      [sta::max_capacitance_violation_count] capacitance violations after timing repair"
+    repair_design_helper
+    estimate_parasitics -global_routing
+    puts "grt_pre: [sta::max_slew_violation_count] slew and\
+      [sta::max_capacitance_violation_count] capacitance violations after the second slew repair"
   }
 }

@@ -3,7 +3,9 @@
 
 Arguments after the key file are files, FILE:SECTION for one section of a
 settings file (the lines from '# SECTION' to the next capitalised section
-comment), or =TEXT for a literal setting.
+comment), or =TEXT for a literal setting. Paths are named relative to the
+folder that the caller runs in (the checkout), and a key changes only when a
+named input's content changes.
 """
 import hashlib
 import os
@@ -40,7 +42,10 @@ def main():
         else:
             with open(item, "rb") as handle:
                 data = handle.read()
-        digest.update(item.encode() + b"\0" + hashlib.sha256(data).digest())
+        # A path is named from the checkout (the caller's folder), so that a
+        # key does not change when the checkout or its build folder moves.
+        name = item if item.startswith("=") else os.path.relpath(item)
+        digest.update(name.encode() + b"\0" + hashlib.sha256(data).digest())
     key = digest.hexdigest() + "\n"
     try:
         with open(key_file) as handle:

@@ -70,13 +70,24 @@ $(call eco_views,ct_slice)/ct_slice.gds: $(ECO_DIR)/ct_slice/eco.done
 	cp $(call eco_results,ct_slice)/6_final.gds $@
 
 # HAND-OFF
-$(ECO_DIR)/handoff/%/done: $$(addprefix $$(call eco_views,$$*)/$$*,.lef _slow.lib _fast.lib _typ.lib)
+# As for the base revision: one extraction under each corner's name, and each
+# mode's constraints written out from the ECO database.
+define eco_mode_sdc_rule
+$(call eco_views,$(1))/$(1)_$(2).sdc: $(ECO_DIR)/$(1)/eco.done flow/scripts/write_mode_sdc.tcl \
+    constraints/$(1).sdc constraints/$(1)_eco.sdc
+	mkdir -p $$(@D)
+	$$(call eco_orfs,$(1)) run RUN_SCRIPT=$(FLOW_DIR)/scripts/write_mode_sdc.tcl RUN_LOG_NAME_STEM=mode_sdc_$(2) \
+	  SIGNOFF_MODE=$(2) MODE_SDC=$$@
+endef
+$(foreach level,$(check_levels),$(foreach mode,func shift,$(eval $(call eco_mode_sdc_rule,$(level),$(mode)))))
+
+$(ECO_DIR)/handoff/%/done: $$(addprefix $$(call eco_views,$$*)/$$*,.lef _slow.lib _fast.lib _typ.lib _func.sdc _shift.sdc)
 	mkdir -p $(@D)
 	cp $(call eco_results,$*)/6_final.gds $(@D)/$*.gds
 	cp $(call eco_results,$*)/6_final.v $(@D)/$*.v
-	cp $(call eco_results,$*)/6_final.spef $(@D)/$*.spef
+	for corner in slow typ fast; do cp $(call eco_results,$*)/6_final.spef $(@D)/$*_$$corner.spef; done
 	cp $(call eco_views,$*)/$*.lef $(call eco_views,$*)/$*_{slow,fast,typ}.lib $(@D)/
-	cp constraints/$*.sdc constraints/$*_eco.sdc $(@D)/
+	cp $(call eco_views,$*)/$*_{func,shift}.sdc $(@D)/
 	$(if $(filter ct_top,$*),cp flow/ct_top/pin_order.txt $(@D)/ct_top_pin_order.txt)
 	touch $@
 

@@ -185,13 +185,25 @@ $(ct_top_views)/ct_top.lef: $(ct_top_views)/ct_top_slow.lib
 handoff = $(BUILD_DIR)/handoff/$(1)
 level_views = $(if $(filter ct_slice,$(1)),$(ct_slice_views),$(ct_top_views))
 
-$(BUILD_DIR)/handoff/%/done: $$(call stamps,$$*)/finish.done $$(addprefix $$(call level_views,$$*)/$$*,.lef _slow.lib _fast.lib _typ.lib)
+# The kit has one set of extraction rules, so the SPEF of every corner is the
+# same extraction under the corner's name. The SDC of each mode is written out
+# from the routed level, so that it reads without the sign-off helpers.
+define mode_sdc_rule
+$(call results,$(1))/views/$(1)_$(2).sdc: $(call stamps,$(1))/finish.done flow/scripts/write_mode_sdc.tcl \
+    constraints/$(1).sdc
+	mkdir -p $$(@D)
+	$$(call orfs_run,$(1),write_mode_sdc,mode_sdc_$(2)) SIGNOFF_MODE=$(2) MODE_SDC=$$@ \
+	  $(if $(filter ct_top,$(1)),SLICE_VIEWS=$(ct_slice_views))
+endef
+$(foreach level,ct_slice ct_top,$(foreach mode,func shift,$(eval $(call mode_sdc_rule,$(level),$(mode)))))
+
+$(BUILD_DIR)/handoff/%/done: $$(call stamps,$$*)/finish.done $$(addprefix $$(call level_views,$$*)/$$*,.lef _slow.lib _fast.lib _typ.lib _func.sdc _shift.sdc)
 	mkdir -p $(@D)
 	cp $(call results,$*)/6_final.gds $(@D)/$*.gds
 	cp $(call results,$*)/6_final.v $(@D)/$*.v
-	cp $(call results,$*)/6_final.spef $(@D)/$*.spef
+	for corner in slow typ fast; do cp $(call results,$*)/6_final.spef $(@D)/$*_$$corner.spef; done
 	cp $(call level_views,$*)/$*.lef $(call level_views,$*)/$*_{slow,fast,typ}.lib $(@D)/
-	cp constraints/$*.sdc $(@D)/$*.sdc
+	cp $(call level_views,$*)/$*_{func,shift}.sdc $(@D)/
 	$(if $(filter ct_top,$*),cp flow/ct_top/pin_order.txt $(@D)/ct_top_pin_order.txt)
 	touch $@
 

@@ -55,6 +55,12 @@ flat_timing_settings = CHECK_TOP_NETLIST=$(call check_netlist,ct_top) CHECK_SLIC
   CHECK_SDC=$(call check_sdc,ct_top) CHECK_CORNER=$(1) CHECK_MODE=$(2) 'CHECK_LIBS=$(call flat_libs,$(1))'
 flat_timing_command = $(call run_sta,check_flat_timing)
 
+# The ECO revision's two limits, read back from its SDCs in both modes.
+eco_limits_settings = CHECK_HOLD_UNCERTAINTY_PS=$(ECO_HOLD_UNCERTAINTY_PS) CHECK_MAX_TRANSITION_PS=$(ECO_MAX_TRANSITION_PS) \
+  CHECK_SDC=constraints/$(1)_eco.sdc CHECK_NETLIST=$(call check_netlist,$(1)) CHECK_DESIGN=$(1) \
+  'CHECK_LIBS=$(call corner_libs,$(1),slow)'
+eco_limits_command = $(call run_sta,check_eco_limits)
+
 # TARGETS
 # One session for each level, corner and mode (LEVEL.CORNER.MODE), and for the
 # flat timing each corner and mode.
@@ -64,7 +70,8 @@ flat_timing_runs := $(foreach corner,$(check_corners),$(foreach mode,$(check_mod
 run_word = $(word $(2),$(subst ., ,$(1)))
 
 .PHONY: checks checks-selftest check-utilization check-outline check-slvt check-hold-buffers \
-  check-pin-order check-clock-slew check-flat-timing $(addprefix check-slvt-,$(check_levels)) \
+  check-pin-order check-clock-slew check-flat-timing check-eco-limits $(addprefix check-slvt-,$(check_levels)) \
+  $(addprefix check-eco-limits-,$(check_levels)) \
   $(addprefix check-hold-buffers-,$(check_levels)) $(addprefix check-clock-slew-,$(clock_slew_runs)) \
   $(addprefix check-flat-timing-,$(flat_timing_runs))
 
@@ -98,12 +105,16 @@ $(addprefix check-flat-timing-,$(flat_timing_runs)): check-flat-timing-%:
 	$(call check_log,ct_top,env $(call flat_timing_settings,$(call run_word,$*,1),$(call run_word,$*,2)) \
 	  $(flat_timing_command),flat_timing_$(call run_word,$*,1)_$(call run_word,$*,2))
 
+check-eco-limits: $(addprefix check-eco-limits-,$(check_levels))
+$(addprefix check-eco-limits-,$(check_levels)): check-eco-limits-%:
+	$(call check_log,$*,env $(call eco_limits_settings,$*) $(eco_limits_command),eco_limits)
+
 # SELF-TEST
 # Each check must reject every bad case under tests/cases/CHECK_*/, applied to
 # the final layouts at the slow corner in func, and say why. The slice stands
 # in for both levels where a check covers both.
-check_names := utilization outline slvt hold_buffers pin_order clock_slew flat_timing
-selftest_settings = $(if $(filter slvt hold_buffers,$(1)),$(call $(1)_settings,ct_slice),\
+check_names := utilization outline slvt hold_buffers pin_order clock_slew flat_timing eco_limits
+selftest_settings = $(if $(filter slvt hold_buffers eco_limits,$(1)),$(call $(1)_settings,ct_slice),\
   $(if $(filter clock_slew,$(1)),$(call $(1)_settings,ct_slice,slow,func),\
   $(if $(filter flat_timing,$(1)),$(call $(1)_settings,slow,func),$($(1)_settings))))
 

@@ -13,6 +13,9 @@ ECO_SLEW_MARGIN := 5
 # Flat timing reads hold inside a block 4 to 6 ps worse than alone.
 ECO_HOLD_MARGIN := 5
 ECO_MAX_BUFFER_PERCENT := 2
+# The revision's limits, which its SDCs carry and check-eco-limits reads back.
+ECO_HOLD_UNCERTAINTY_PS := 10
+ECO_MAX_TRANSITION_PS := 120
 ECO_MAX_CHANGED_PERCENT := 3
 
 eco_results = $(ECO_DIR)/$(1)/results/asap7/$(1)/$(ECO_VARIANT)
@@ -115,7 +118,7 @@ eco-top-views: $(addprefix $(call eco_views,ct_top)/ct_top,.lef _slow.lib _fast.
 eco-views: $(ECO_DIR)/handoff/ct_slice/done $(ECO_DIR)/handoff/ct_top/done
 
 eco-checks: eco-views
-	$(MAKE) -k check-slvt check-hold-buffers check-clock-slew check-flat-timing $(eco_check_inputs)
+	$(MAKE) -k check-eco-limits check-slvt check-hold-buffers check-clock-slew check-flat-timing $(eco_check_inputs)
 
 # The top's levels item reads the ECO slice's finished run, so the top waits for it.
 eco-signoff-ct_slice: eco-views

@@ -2,6 +2,7 @@
   "top": "ct_top",
   "files": [
     "rtl/ct_pkg.sv",
+    "rtl/ct_reset_seen.svh",
     "rtl/ct_async_fifo.sv",
     "rtl/ct_backend_table.sv",
     "rtl/ct_clock_gate.sv",

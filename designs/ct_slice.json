@@ -2,6 +2,7 @@
   "top": "ct_slice",
   "files": [
     "rtl/ct_pkg.sv",
+    "rtl/ct_reset_seen.svh",
     "rtl/ct_slice.sv",
     "rtl/ct_slice_compare.sv",
     "rtl/ct_slice_overflow.sv",

@@ -22,8 +22,8 @@ SHELL := /usr/bin/env bash
 
 # RTL
 rtl_files = $(shell cd $(REPO_DIR) && $(PYTHON) $(FLOW_DIR)/scripts/rtl_files.py $(1))
-ct_slice_rtl ?= $(call rtl_files,designs/ct_slice.json rtl/ct_pkg.sv rtl/ct_slice*.sv rtl/ct_sram_256x128.sv rtl/ct_clock_gate.sv rtl/ct_sync.sv)
-ct_top_rtl ?= $(call rtl_files,design.json rtl/ct_pkg.sv rtl/ct_*.sv --hardened designs/ct_slice.json)
+ct_slice_rtl ?= $(call rtl_files,designs/ct_slice.json rtl/ct_pkg.sv rtl/ct_reset_seen.svh rtl/ct_slice*.sv rtl/ct_sram_256x128.sv rtl/ct_clock_gate.sv rtl/ct_sync.sv)
+ct_top_rtl ?= $(call rtl_files,design.json rtl/ct_pkg.sv rtl/ct_reset_seen.svh rtl/ct_*.sv --hardened designs/ct_slice.json)
 
 # LEVELS
 work = $(BUILD_DIR)/$(1)

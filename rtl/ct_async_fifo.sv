@@ -170,17 +170,10 @@ module ct_async_fifo #(
   );
 
   // CHECKS
-  // The checks hold once the reset has been asserted for four cycles, since the
-  // state before it is arbitrary.
-  logic [3:0] reset_low = '0;
-  logic       reset_seen = 1'b0;
-
-  always_ff @(posedge write_clk) begin
-    reset_low <= {reset_low[2:0], !write_rst_n};
-    if (&reset_low) begin
-      reset_seen <= 1'b1;
-    end
-  end
+`ifndef CT_RESET_SEEN
+`include "ct_reset_seen.svh"
+`endif
+  `CT_RESET_SEEN(write_clk, write_rst_n)
 
   no_overflow: assert property (@(posedge write_clk) disable iff (!write_rst_n || !reset_seen)
     !(push && !write_blocked && full));

@@ -225,17 +225,10 @@ module ct_slice_verdict
   end
 
   // CHECKS
-  // The checks hold once the reset has been asserted for four cycles, since the
-  // state before it is arbitrary.
-  logic [3:0] reset_low = '0;
-  logic       reset_seen = 1'b0;
-
-  always_ff @(posedge clk) begin
-    reset_low <= {reset_low[2:0], !rst_n};
-    if (&reset_low) begin
-      reset_seen <= 1'b1;
-    end
-  end
+`ifndef CT_RESET_SEEN
+`include "ct_reset_seen.svh"
+`endif
+  `CT_RESET_SEEN(clk, rst_n)
 
   one_hit: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !valid || follow || (hit_open & (hit_open - 1'b1)) == '0);

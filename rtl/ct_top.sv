@@ -558,17 +558,10 @@ module ct_top (
   );
 
   // CHECKS
-  // The checks hold once the reset has been asserted for four cycles, since the
-  // state before it is arbitrary.
-  logic [3:0] reset_low = '0;
-  logic       reset_seen = 1'b0;
-
-  always_ff @(posedge clk) begin
-    reset_low <= {reset_low[2:0], !core_rst_n};
-    if (&reset_low) begin
-      reset_seen <= 1'b1;
-    end
-  end
+`ifndef CT_RESET_SEEN
+`include "ct_reset_seen.svh"
+`endif
+  `CT_RESET_SEEN(clk, core_rst_n)
 
   // Installs between issue and merge, which the delay line carries without a count.
   logic [1:0] installs_issued;

@@ -2,8 +2,9 @@
 """Print a level's RTL files: those of its design JSON, else the globs given.
 
 With --hardened BLOCK.json, the files that only the hardened block needs are
-left out: its own top, and every file of it whose modules and packages the
-remaining files never name. The block then comes from its Liberty view.
+left out: its own top, and every file of it that the remaining files neither
+include nor name a module or package of. The block then comes from its Liberty
+view.
 """
 import argparse
 import glob
@@ -13,6 +14,7 @@ import re
 import sys
 
 DEFINITION = re.compile(r"^\s*(?:module|package)\s+(\w+)", re.M)
+INCLUDE = re.compile(r'^\s*`include\s+"([^"]+)"', re.M)
 
 
 def names_defined(path):
@@ -29,9 +31,10 @@ def without_block(files, block_json):
     for path in own:
         with open(path) as handle:
             text += handle.read()
+    included = {os.path.basename(name) for name in INCLUDE.findall(text)}
     kept = []
     for path in files:
-        if path in block_files:
+        if path in block_files and os.path.basename(path) not in included:
             names = names_defined(path)
             if block["top"] in names:
                 continue

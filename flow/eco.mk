@@ -5,13 +5,16 @@
 # never written.
 ECO_DIR := $(REPO_DIR)/build/eco
 ECO_VARIANT := eco
-ECO_CORES := 4
-# Repair aims 5% below the transition limit, because new wires are estimated.
-# At 15% the slice took 960 buffers, and with resized cells and hold buffers
-# 1,069 changed cells, over the 3% that may change.
-ECO_SLEW_MARGIN := 5
-# Flat timing reads hold inside a block 4 to 6 ps worse than alone.
-ECO_HOLD_MARGIN := 5
+ECO_CORES := 8
+# Repair aims 10% below the transition limit, because new wires are estimated.
+# On the slice of the first freeze 15% took 960 buffers, and with resized cells
+# and hold buffers 1,069 changed cells, over the 3% that may change; on the
+# frozen RTL's slice 5% left 18 pins over 120 ps once routed.
+ECO_SLEW_MARGIN := 10
+# Flat timing reads hold inside a block 4 to 6 ps worse than alone, and the
+# routed ECO read 7 ps under its estimate (+5.2 ps estimated, -2.1 ps signed off).
+ECO_HOLD_MARGIN := 12
+ECO_SETUP_MARGIN := 10
 ECO_MAX_BUFFER_PERCENT := 2
 # The revision's limits, which its SDCs carry and check-eco-limits reads back.
 ECO_HOLD_UNCERTAINTY_PS := 10
@@ -42,7 +45,7 @@ $(foreach level,$(check_levels),$(ECO_DIR)/$(level)/eco.done): $(ECO_DIR)/%/eco.
 	$(call eco_orfs,$*) run RUN_SCRIPT=$(FLOW_DIR)/scripts/eco.tcl RUN_LOG_NAME_STEM=eco \
 	  ECO_START=$(call results,$*)/6_final.odb \
 	  'ECO_SPEF=slow $(call eco_parasitics,$*)/SS.spef fast $(call eco_parasitics,$*)/FF.spef' \
-	  ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	  ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
 	  ECO_MAX_BUFFER_PERCENT=$(ECO_MAX_BUFFER_PERCENT)
 	cp $(call eco_results,$*)/6_1_fill.sdc $(call eco_results,$*)/6_final.sdc
 	$(call eco_orfs,$*) do-6_report do-gds

@@ -75,9 +75,11 @@ if {[info exists ::env(GRT_LAYER_ADJUSTMENTS)]} {
 log_cmd global_route -start_incremental
 
 log_cmd repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -verbose
-if {[sta::worst_slack_cmd max] < 0} {
-  log_cmd repair_timing -setup -setup_margin 0 -skip_gate_cloning -verbose
-}
+
+# Slew buffers went onto the reset's fan-out in the slice, and once routed the
+# reset's setup to the overflow bits read 22 ps worse than estimated (+3.5 ps
+# estimated, -18.4 ps at sign-off), so setup is repaired to a margin.
+log_cmd repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_gate_cloning -verbose
 log_cmd repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) \
   -max_buffer_percent $::env(ECO_MAX_BUFFER_PERCENT) -verbose
 report_figures "after repair, new nets estimated"
@@ -199,9 +201,19 @@ global_connect
 foreach object $frozen {
   $object setDoNotTouch 0
 }
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-report_figures "ECO database, extracted by the flow's rules"
 
+# Extraction drops the router's patches (min-area and the like), so the
+# database is written first. Written after it, the slice's ECO read some 12,000
+# routing violations at sign-off against none after detailed routing.
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+# The timer keeps the parasitics read at the start until new ones are read.
+set spef $::env(RESULTS_DIR)/eco_extracted.spef
+write_spef $spef
+foreach corner [sta::scenes] {
+  read_spef -corner $corner $spef
+}
+report_figures "ECO database, extracted by the flow's rules"

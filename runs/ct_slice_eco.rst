@@ -1,0 +1,120 @@
+Hold and transition ECO of the slice
+====================================
+
+Trial on the first slice of the frozen RTL
+------------------------------------------
+
+The hold and transition round of ``make eco-ct_slice`` (``flow/scripts/eco.tcl``) was tried on
+the routed slice of the frozen RTL from ``runs/ct_frozen_slice.rst``, the one built before the
+second slew repair at global routing. It read that slice's sign-off parasitics at SS and FF and
+the ECO constraints (10 ps of hold uncertainty, 120 ps transition limit), with the settings of
+that time: 5% slew margin, 5 ps hold margin, setup repaired only if negative, four threads.
+
+What the round did
+~~~~~~~~~~~~~~~~~~
+
+::
+
+    eco:   slow  setup WNS     5.7 ps, hold WNS    20.3 ps      (base, ECO constraints)
+    eco:   fast  setup WNS   182.5 ps, hold WNS    -1.0 ps
+    eco:   hold TNS -1.9 ps, transition violations 438, capacitance violations 0
+    [INFO RSZ-0038] Inserted 149 buffers in 99 nets.
+    [INFO RSZ-0032] Inserted 44 hold buffers.
+    eco:   fast  setup WNS   182.5 ps, hold WNS     5.2 ps      (after repair, new nets estimated)
+    eco:   hold TNS 0.0 ps, transition violations 8, capacitance violations 0
+    eco: wires removed from 169 changed nets
+    eco moves: 193 added, 14 resized (10 of them moved), 0 moved, 0 removed
+    eco moves: 207 changed cells, 1.18% of the base (at most 3%)
+
+Detailed routing of the 169 changed nets, with the rest of the wiring kept, went 2,064, 344,
+254, 12 and 0 violations in five passes and took 74 minutes on four threads beside two other
+flow runs. The first draft's route had been stopped after its first pass, which is why it was
+written down as not converging.
+
+Sign-off of the result
+~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/ct_slice_eco.toml --only slack,electrical,frozen``:
+
+=====================  ====================  ==========================================
+item                   base (ECO limits)     after the round
+=====================  ====================  ==========================================
+setup WNS, func SS     +5.7 ps (flow's STA)  -18.4 ps, ``rst_n`` to ``u_overflow/mark[241]``
+hold WNS, FF           -1.0 ps               -2.1 ps, one SRAM data input
+pins over 120 ps, SS   438                   18 (worst 173.1 ps, a buffer input in u_pending)
+cells changed          0                     207 (1.18%)
+frozen                 n/a                   pass (ports, pins, pin order, outline, clock tree, logic)
+=====================  ====================  ==========================================
+
+The setup miss is new: the round's slew buffers went onto the reset's fan-out to the overflow
+bits (``load_slew7964`` and ``load_slew7963``), and once routed that path read 22 ps worse than
+the estimate. Hold came out 7 ps under its estimate at FF, and the routed slews 5% margin did not
+cover the new wires.
+
+Changes for the next round
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Setup is repaired after the slew repair in every round, to a 10 ps margin.
+* Slew repair aims 10% below the limit, and hold repair 12 ps above it.
+* The round runs on eight threads.
+* After extraction the round reads its own SPEF back before its last report, which otherwise
+  repeated the estimated figures.
+
+Not run on this trial: the rest of the sign-off items, the top's round, flat timing and scan
+shift.
+
+Round on the slice of make signoff (f1a4c71)
+--------------------------------------------
+
+The round with the changes above ran on the routed slice of the ``make signoff`` run of f1a4c71
+(``runs/ct_frozen_signoff.rst``) and that run's sign-off parasitics, on four threads beside the
+top's detailed routing. The slice now has no pin over 160 ps and repairs hold to 16 ps, so the
+round started closer:
+
+::
+
+    eco:   slow  setup WNS     1.7 ps, hold WNS    12.8 ps      (base, ECO constraints)
+    eco:   fast  setup WNS   172.5 ps, hold WNS     3.5 ps
+    eco:   hold TNS 0.0 ps, transition violations 216, capacitance violations 0
+    [INFO RSZ-0038] Inserted 266 buffers in 182 nets.
+    [INFO RSZ-0051] Resized 26 instances: 9 up, 0 up match, 0 down, 17 VT
+    [INFO RSZ-0032] Inserted 140 hold buffers.
+    eco:   fast  setup WNS   176.5 ps, hold WNS    12.0 ps      (after repair, new nets estimated)
+    eco:   hold TNS 0.0 ps, transition violations 6, capacitance violations 0
+    eco: wires removed from 396 changed nets
+    eco: ECO database, extracted by the flow's rules
+    eco:   slow  setup WNS   -11.0 ps, hold WNS    31.5 ps
+    eco:   fast  setup WNS   173.8 ps, hold WNS     8.3 ps
+    eco:   hold TNS 0.0 ps, transition violations 28, capacitance violations 0
+    eco moves: 406 added, 38 resized (9 of them moved), 0 moved, 0 removed
+    eco moves: 444 changed cells, 2.47% of the base (at most 3%)
+
+Detailed routing went 3,760, 431, 337, 36, 22, 4, 4, 4 and 0 violations and took 72 minutes.
+The flow's setup figure times ``scan_en`` at the functional clock, which sign-off does not
+(``func`` holds it at 0), so sign-off is the measure. ``signoff run
+signoff/ct_slice_eco.toml`` (the whole configuration, six threads):
+
+=====================  ===================================  ======================================
+item                   base (ECO limits, flow's STA)        after the round (sign-off)
+=====================  ===================================  ======================================
+setup WNS, func SS     +2.8 ps at sign-off with base limits  -7.7 ps, ``oc_set[3]`` to ``u_overflow/mark[251]``, 2 endpoints
+hold WNS, SS and FF    +3.5 ps at FF                        pass at both corners and modes
+pins over 120 ps, SS   216                                  28 (worst 144.4 ps, ``_1100_/A``)
+cells changed          0                                    444 (2.47%)
+routing                pass                                 fail, about 12,000 violations (below)
+frozen, equiv, rtl     n/a                                  pass
+=====================  ===================================  ======================================
+
+The routing item read Min_Area, Corner_Spacing and end-of-line violations all over the die,
+on nets that the round never touched, and noted that no wire had a patch: the round wrote its
+database after ``extract_parasitics``, which drops the router's patches. ``lvs`` and ``drc`` missed two M2
+shapes in the GDS, and the deck found 8,196 V1 enclosures by M2 and 751 corner spacings short,
+for the same reason. The verdict was SIGNOFF FAIL, 23 passed, with routing, drc, lvs, slack,
+electrical and record failed. The round now writes the database before it extracts.
+The setup miss is again the overflow bits, now from the configuration port ``oc_set``, and 28
+pins stay over 120 ps once the new wires are routed; both want a second repair pass on the
+routed database's own extraction, with an incremental route after it, which the round does
+not have yet.
+
+Still open for the slice's ECO: setup (-7.7 ps), slews (28 pins), the round with the write
+order fixed (running when this was written), and everything of the top's round.

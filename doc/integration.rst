@@ -3,8 +3,8 @@ Verdigris-CT integration notes
 
 Verdigris-CT is delivered as one hard macro, ``ct_top``, with the four ``ct_slice`` partitions
 inside it. The DPU carries two instances, one per 400 Gb/s port, on one register ring. These
-notes cover what chip integration needs beyond the port list of the interface note. Neither
-level is signed off yet.
+notes cover what chip integration needs beyond the port list of the interface note. The slice
+is signed off on the layout of the make signoff run of f1a4c71; the top is not.
 
 Hand-off
 --------
@@ -53,7 +53,8 @@ data transition                                160 ps    120 ps
 
 Every other limit is the base's. The ECO round reads the base sign-off run's parasitics, so
 ``make signoff`` comes first, and ``make eco-signoff-ct_slice`` and ``make eco-signoff-ct_top``
-sign off the result. The round is still a first draft that does not route clean.
+sign off the result. The round routes clean but has not yet met its limits (run record Hold
+and transition ECO of the slice).
 
 Pins and port budgets
 ---------------------
@@ -140,13 +141,12 @@ rails alternating along each row, and the 2.5% holds only for a chip feed at lea
 ============  =========================  ======================  ==============================
 level         power                      static drop             sign-off run
 ============  =========================  ======================  ==============================
-``ct_slice``  28.3 mW                    0.18%                   slice of the frozen RTL, 2f13b11
-``ct_top``    154.7 mW, slices included  3.37% VDD, 3.66% VSS    top of the first make signoff
+``ct_slice``  28.3 mW                    0.18% VDD, 0.12% VSS    make signoff of f1a4c71
+``ct_top``    153.0 mW, slices included  1.58% VDD, 1.98% VSS    make signoff of f1a4c71
 ============  =========================  ======================  ==============================
 
-The top's run is of the first freeze (RTL fdd18a7). With its grid fixed, the sign-off's IR
-scripts gave 2.06% on VDD and 1.78% on VSS on that routed top (run record Structural fixes after
-the first full pass). Nothing is measured yet on the top of the frozen RTL or on the ECO levels.
+Power is on the bench's workload at the typical corner. Nothing is measured yet on the ECO
+levels.
 
 Firmware
 --------
@@ -203,20 +203,14 @@ because the SDC bounds their paths at ten core periods (9.43 ns) instead of one.
 Open items
 ----------
 
-These are the sign-off pending items at the revision that the README names under Status (RTL
-frozen at 2f13b11). The top's figures are those of the first full pass (RTL fdd18a7).
+These are the sign-off pending items of the make signoff run of f1a4c71, the revision that the
+README names under Status.
 
-* Slice slew: 112 scan-enable pins of the write buffer over 160 ps at slow in both modes, worst
-  172.2 ps, left for the ECO.
-* Top slew: 101 pins over 160 ps at slow (24 at typical, 22 at fast), worst 318 ps among the
-  table SRAMs and 271 ps at fast on the dispatch's ``credit_in[1]`` clock pin.
-* Top setup: -43.8 ps at slow on 17 of 18,328 endpoints (``read_word[2]`` to ``br_backend[5]``),
-  and -8.0 ps of output setup to ``scan_out[13]``. Hold passes (+3.6 ps at fast).
-* Top clocks: clock-pin slew of 265.9 ps at typical on 5 pins against 60 ps, and port skew of
-  67.2 ps at slow against 47.2 ps on entry 1 of the response FIFO.
-* Flat timing: setup WNS -43.8 ps at slow, and -18.5 ps across a slice boundary (``oc_set[2]``
-  into the overflow bits of ``u_slice0``).
-* Clock slew: 256 pins of the top's tree at slow and 92 at fast over 60 ps, worst 268.2 and
-  271.0 ps. The slice of 2f13b11 passes (worst 50.6 ps).
-* Top IR drop: 3.37% on VDD and 3.66% on VSS against 2.5%, not yet measured on a rebuilt top.
-* Levels: the slice's run on the frozen RTL fails on slew, and that RTL's top is not yet routed.
+* Top setup: -37.1 ps at slow on 25 of 19,372 endpoints, inside the north strip (the register
+  block's read data into the response FIFO, the table writer's SRAM write data). Hold passes
+  (+0.4 ps at fast).
+* Top clocks: clock-pin slew of 209.7 ps at typical on 36 pins of the north strip's middle
+  column, which also puts 21 pins over the 160 ps data limit at slow.
+* Flat timing: setup -37.1 ps at slow and hold -2.6 ps at fast, both in ``func``. Across a slice
+  boundary the worst setup is +2.4 ps and the worst hold +9.4 ps.
+* The ECO revision is not yet built to sign-off at either level.

@@ -6,76 +6,88 @@ connection among the 4,096 ways or allocates it, and returns the backend that th
 pinned to from a two-bank Maglev table at the top (`ct_top`). Firmware loads the table and
 clears overflowed sets through a 36-bit register ring. The target is ASAP7 at 1.06 GHz.
 
-![routed top](runs/ct_top_signoff_build.png)
+![routed top](runs/ct_top_base.png)
 
 ## Status
 
-The RTL is frozen again at commit 2f13b11 (plan, RTL freeze). Since the first freeze it gained
-two changes with their reasons: the pending table sized from need, 8 entries with as many
-credits (design review S7), and the firmware `INSTALL` command that hands a firmware-held flow
-back to the table (S2, with C1 to C4 and D1 to D7), plus the output FIFOs' clock-gate enables
-taken off the links' ready for timing. Both floorplans were derived again at eight entries, and
-the structural faults of the first full pass were fixed at their causes
-(`runs/ct_structural_fixes.rst`). **Nothing is signed off.**
+The RTL is frozen at commit 2f13b11 (plan, RTL freeze). Since the first freeze it gained two
+changes with their reasons: the pending table sized from need, 8 entries with as many credits
+(design review S7), and the firmware `INSTALL` command that hands a firmware-held flow back to
+the table (S2, with C1 to C4 and D1 to D7), plus the output FIFOs' clock-gate enables taken off
+the links' ready for timing. Later commits changed only assertion support in the RTL, with the
+same netlists at both levels (`runs/ct_reset_check_cleanup.rst`). **Nothing is signed off at
+the top.**
 
-The slice of the frozen RTL is built and signed off in full (`runs/ct_frozen_slice.rst`) and
-ends in **SIGNOFF FAIL** on data slew alone. The top of the frozen RTL is not yet routed, so its
-figures below are still those of the first `make signoff` (`runs/ct_make_signoff.rst`, RTL
-fdd18a7), and `make signoff` has not yet run on the frozen RTL. Every miss is in
-`signoff/pending`.
+`make -j3 signoff` ran once as one uninterrupted command from a clean clone of f1a4c71 with an
+empty `HOME` and build folder (`runs/ct_frozen_signoff.rst`, 260 minutes). The figures
+below come from that run unless the table names another.
+
+* **Slice: SIGNOFF PASS** on that run's layout. In the run itself the slice ended in SIGNOFF
+  FAIL on one item, a pending row (`ct_slice:electrical`) that had nothing left under it; with
+  the row removed (6097746) the sign-off command passed 28 items on the same build, run from a
+  worktree without the lock beside it, so the lock item was not applicable there (it passed in
+  the run itself).
+* **Top: SIGNOFF FAIL**, 23 passed. Open: setup -37.1 ps on 25 endpoints, 36 clock pins
+  of the north strip's middle column at 210 ps of slew (21 pins over 160 ps at SS), and two items
+  that failed on the configuration, not the layout (the install command's clock gate missing from the
+  `test_mode` crossing, fixed in baf2308, and the IR-drop pending row, whose drop now passes).
+  The levels item failed because the slice's run of the same build said FAIL.
+* Own checks: utilization, outline, SLVT share, hold buffers, pin order, four-state and scan
+  shift pass; clock slew and flat timing fail on the top's paths above.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, slice | 0.943 ns | WNS +6.6 ps at SS | slice sign-off run of 2f13b11, `runs/signoff.csv` |
-| hold, slice | no miss at SS and FF | +25.3 ps at SS, +4.0 ps at FF | same |
-| core clock, top | 0.943 ns | WNS -43.8 ps at SS (17 endpoints) | top sign-off run of the first full pass |
-| hold, top | no miss at SS and FF | +20.4 ps at SS, +3.6 ps at FF | same |
-| worst path across a slice boundary | no miss | -18.5 ps (overflow set index into `u_slice0`) | `make check-flat-timing`, first full pass |
-| sustained lookups | at least 990 per 1,000 cycles | 995 | bench `test=workload`, 2f13b11 |
+| core clock, slice | 0.943 ns | WNS +2.8 ps at SS | slice sign-off, make signoff of f1a4c71 |
+| hold, slice | no miss at SS and FF | +16.9 ps at SS, +9.4 ps at FF | same |
+| core clock, top | 0.943 ns | WNS -37.1 ps at SS (25 of 19,372 endpoints) | top sign-off, same run |
+| hold, top | no miss at SS and FF | +0.4 ps at FF (`lk_data[44]`) | same |
+| flat timing | no miss, every corner and mode | setup -37.1 ps slow/func, hold -2.6 ps fast/func; across a slice boundary +2.4 ps setup, +9.4 ps hold; shift passes | `make check-flat-timing`, same run |
+| sustained lookups | at least 990 per 1,000 cycles | 995 | bench `test=workload` in the sign-off runs |
 | issue stall, burst of 16 new flows to one slice | measured | 10 cycles | bench `test=follow` (`FIGURE burst_issue_stall_cycles`) |
 | pending entries reached | equal to the depth (8) | 8 held, 7 live | bench `test=follow`; `tb/pending_depth.py` at L and L+1 |
-| slice utilization | 54% | 53.93% routed (2,747.1 um2 of cells and taps, 5,617.9 um2 of SRAMs, 15,510.7 um2 core) | `make check-utilization`, slice of 2f13b11 |
-| slice outline | at most 18,463 um2 | 91.692 x 173.88 um, 15,943 um2 | slice sign-off run of 2f13b11 (goals) |
-| top outline | 1.3:1, channels at most 12 um, at most 136,642 um2 | 412.128 x 316.44 um planned (1.302:1, 11.664 um); not yet measured on a routed top | `flow/ct_top/config.mk` |
-| hold buffers | under 8% (slice), 10% (top) | slice passes on 2f13b11; top 5.14% in the first full pass | `make check-hold-buffers` |
-| SLVT share | at most 25% | 0% (slice of 2f13b11 and top of the first pass) | `make check-slvt` |
-| clock-pin slew | 60 ps | slice: no pin over at either corner or mode (worst 50.6 ps); top of the first pass: 256 pins at SS (268 ps) | `make check-clock-slew`, sign-off runs |
-| data slew | 160 ps | slice: 112 scan-enable pins at SS (172.2 ps); top of the first pass: 101 pins at SS (318 ps) | sign-off runs |
-| static IR drop | 0.5% (slice), 2.5% (top) | slice 0.18%; top 3.37% VDD and 3.66% VSS in the first pass, 2.06% and 1.78% with the fixed grid on that routed top (IR scripts only) | sign-off runs, `runs/ct_structural_fixes.rst` |
-| DRC, LVS, routing, equivalence, crossings, gate-level simulation | see the limits | pass on the slice of 2f13b11; passed on the top of the first pass | sign-off runs |
-| mutants | 26 of 30, 14 of 20 | slice 29 of 30, 95% of control; top 28 of 30, 20 of 20 | slice sign-off run; `signoff --only mutants` on 2f13b11 |
-| line and branch coverage | 90% | slice 100% and 99.29%, top 100% and 99.68% | `signoff --only coverage` on 2f13b11 |
-| four-state reset simulation | no control output unknown | pass at both levels, three seeds each, on 2f13b11 | `make four-state` |
-| scan shift | every chain returns its pattern | not yet run on the netlists of 2f13b11 | `make scan-shift` |
-| placed cells | about 112,000, corrected to the measured count | slice 17,508 routed (13,470 logic cells); the top of 2f13b11 is not yet placed to the end | slice sign-off run |
+| slice utilization | 54% | 54.15% routed (2,780.6 um2 of cells and taps, 5,617.9 um2 of SRAMs, 15,510.7 um2 core) | `make check-utilization`, same run |
+| slice outline | at most 18,463 um2 | 91.692 x 173.88 um, 15,943 um2 | slice sign-off (goals), same run |
+| top outline | 1.3:1, channels at most 12 um, at most 136,642 um2 | 412.128 x 316.44 um (1.3024:1), channels 11.664 um | `make check-outline`, same run |
+| hold buffers | under 8% (slice), 10% (top) | 3.16% (slice), 2.03% (top) | `make check-hold-buffers`, same run |
+| SLVT share | at most 25% | 0% at both levels | `make check-slvt`, same run |
+| clock-pin slew | 60 ps | slice 21.4 ps at TT; top 209.7 ps at TT on 36 of 5,828 pins (69 pins over at slow in the own check) | sign-off runs, `make check-clock-slew` |
+| port skew | within the clock check's bound | slice 27.5 ps, top passes | sign-off runs |
+| data slew | 160 ps | slice: no pin over; top: 21 clock pins at SS (212.3 ps) | sign-off runs |
+| static IR drop | 0.5% (slice), 2.5% (top) | slice 0.178%; top 1.58% VDD, 1.98% VSS | sign-off runs |
+| DRC, LVS, routing, equivalence, gate-level simulation | see the limits | pass at both levels | sign-off runs |
+| crossings | every crossing listed | slice pass; top failed on the install command's gate, passes with it listed (baf2308, `--only crossings` on the same build) | sign-off runs |
+| mutants | 26 of 30, 14 of 20 | slice 29 of 30, 19 of 20; top 28 of 30, 20 of 20 | sign-off runs |
+| line and branch coverage | 90% | slice 100% and 99.29%; top 100% and 99.68% | sign-off runs |
+| four-state reset simulation | no control output unknown | pass at both levels, three seeds each | `make four-state`, same run |
+| scan shift | every chain returns its pattern | pass on the routed netlists | `make scan-shift`, same run |
+| placed cells | about 112,000, corrected to the measured count | slice 17,958, top 32,074 of its own; 103,906 in all | sign-off runs, `make check-slvt` |
+| power | measured | slice 28.34 mW; top 153.0 mW with the slices | sign-off runs (workload, TT) |
 | Murphi models | no error, under five minutes | 825,304 (messages), 785,001 (install), 1,286,602 (pipeline) and 13,438 (stream) states, no error; 5 min 2 s at a load of 18 on 15 cores | `make model` |
 
 The planned cell counts (24,000 a slice, 112,000 in all) were set before the pending depth came
-from need. At eight entries the routed slice holds 17,508 cells, and the design will come in
-under 112,000; nothing is added to make up the count.
+from need. At eight entries the routed slice holds 17,958 cells and the whole design 103,906;
+nothing is added to make up the count.
 
 Known weaknesses:
 
-* The slice's scan-enable nets in the write buffer reach 172 ps of slew; they go to the scripted
-  repair on the routed database (`make eco` exists as a first draft and does not yet route
-  clean).
-* The slice's hold margin at FF is +4.0 ps, at the low end of the 4 to 6 ps that flat timing
-  reads worse inside a block.
-* The top of the frozen RTL has been built to its clock tree only: the first attempt stopped on
-  two clock gates placed on one spot (fixed in 6bb55e1). At the tree stage it reads setup -0.3
-  ps and hold +9.8 ps (slow corner, placement parasitics), with the slices' clock pins 4 to 49
-  ps off their 300 ps aim. At global route, after the flow's setup repair, it reads -17.5 ps on
-  11 endpoints (worst the exception FIFO's output register, `out_data[116]`), against -59.6 ps
-  on the trial top before the FIFO change. Its routed setup, slew, IR drop, clock and
-  flat-timing figures are not yet measured.
+* The top's north strip is clocked unevenly: its trees are built a column at a time, and
+  registers on a deep column (the register block's) are clocked about 75 ps after those on the
+  response FIFO's column (611 ps late against 481 ps early at SS). The worst setup paths run between those
+  columns. The columns' latencies are not balanced after the tree is built.
+* The leaf clock nets of the north strip's middle column, between the table banks, reach 210 ps
+  of slew once routed, against none over 60 ps at the tree stage.
+* The slice's setup margin is +2.8 ps, on the overflow bits' set index.
+* The hold and transition ECO (`make eco`) routes clean now, but on the slice it left setup at
+  -7.7 ps and 28 pins over 120 ps, and its database lost the router's patches to the extraction
+  (fixed, not yet rerun to the end; `runs/ct_slice_eco.rst`). The top's round has not run.
+* The sign-off configuration cannot tighten a limit that the included locked limits set, so the
+  ECO revision's 10 ps and 120 ps stand in its SDCs, which sign-off judges; `make
+  check-eco-limits` fails if an ECO SDC loosens either.
 * Two top-level mutants survive (testbench notes, Mutants that survive): a refresh-queued way
   compare of one way and one bit of the sweep's count, both in slice 2.
 * `make model` took 5 min 2 s on a loaded machine against its five-minute target.
 * In `func`, `scan_en` and `test_mode` are bounded at ten core periods instead of one, which
   rests on the integration rule that both are static in functional operation.
-* The reset-check block repeats in thirteen RTL modules.
-* The ECO configurations cannot override an included limit in the sign-off command, so the two
-  ECO limits reach sign-off only through the ECO SDCs.
 
 ## Repository
 

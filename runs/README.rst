@@ -278,6 +278,30 @@ Runs
      - 0 (global route)
      - 0 (sign-off drc and routing)
      - 2,692
+   * - slice of ``make signoff`` of f1a4c71 (``ct_frozen_signoff.rst``), sign-off run
+     - 6_final, GDS
+     - +2.8
+     - 0
+     - +16.9 (SS), +9.4 (FF)
+     - 0 (global route)
+     - 0 (sign-off drc and routing)
+     - 2,725.6
+   * - top of ``make signoff`` of f1a4c71 (``ct_frozen_signoff.rst``), sign-off run
+     - 6_final, GDS
+     - -37.1
+     - -443.1
+     - +0.4 (FF)
+     - 23 pins over the slew limit after global route's repair
+     - 0 (sign-off drc and routing)
+     - 4,778.9
+   * - slice ECO round on the slice of f1a4c71 (``ct_slice_eco.rst``), ECO sign-off run
+     - ECO 6_final, GDS
+     - -7.7
+     - -13.7
+     - pass with 10 ps uncertainty
+     -
+     - some 12,000 routing markers (patches lost, fixed since)
+     - 444 cells changed (2.47%)
 
 The first routed slice took nine detailed-routing iterations (14,666 violations after the first, 0
 after the ninth), about 90 minutes on eight threads beside other runs. Its sign-off run
@@ -288,7 +312,8 @@ data slew and gate-level simulation, which stand in ``signoff/pending``.
 Overflow is the global placer's final density overflow. There is no routing yet, so the
 DRC count is that of ``check_placement``.
 
-Pictures: ``ct_top_signoff_build.png`` and ``ct_slice_signoff_build.png`` show the levels of
+Pictures: ``ct_top_base.png`` and ``ct_slice_base.png`` show the levels of ``make signoff`` of
+f1a4c71, ``ct_top_signoff_build.png`` and ``ct_slice_signoff_build.png`` those of the first
 ``make signoff``, ``ct_top_routed.png`` and ``ct_slice_routed.png`` the earlier routed levels; ``ct_slice_place.png`` and ``ct_top_place.png`` show the placed levels at ``PENDING``
 21 (cells grey, SRAMs green, slices red).
 

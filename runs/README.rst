@@ -291,7 +291,7 @@ Runs
      - -37.1
      - -443.1
      - +0.4 (FF)
-     - 23 pins over the slew limit after global route's repair
+     - 0 (global route)
      - 0 (sign-off drc and routing)
      - 4,778.9
    * - slice ECO round on the slice of f1a4c71 (``ct_slice_eco.rst``), ECO sign-off run

@@ -110,6 +110,14 @@ The project needs the machine's `signoff` command, which is the sign-off of this
 OpenROAD-flow-scripts with its ASAP7 platform in `$FLOW_HOME`, Yosys with `read_slang`,
 OpenROAD, Verilator 5 and, for `make model`, the Debian package `rumur`.
 
+One limit of the sign-off command bears on the ECO revision: a configuration cannot tighten a
+limit that its included locked limits set (`timing.max_slew_ns is already set, to another
+value, by an included file`), so the ECO configurations carry the base limits and the ECO's
+10 ps of hold uncertainty and 120 ps transition limit stand in `constraints/ct_*_eco.sdc`, which
+the slack and electrical items read. `make check-eco-limits` stands in for the missing bar and
+fails if an ECO SDC loosens either. There is no pending row for it, since no sign-off item fails
+on it.
+
 ## Test command
 
     make ci

@@ -3,12 +3,11 @@ make signoff on the frozen RTL
 
 A clean clone of commit f1a4c71 (RTL of the freeze at 2f13b11) was built with an empty
 ``build/`` by ``make -j3 signoff``, as one uninterrupted command under ``env -i`` with only
-``PATH``, an empty ``HOME`` and ``PYTHON_EXE``, in ``/work/clean2`` beside the project's lock.
-Eight threads an ORFS run, eight for the slice's sign-off run and twelve for the top's. It
-took 260 minutes (15,589 s) and ended with ``signoff: ct_top failed`` and ``signoff: own-checks
-failed``. Other
-jobs shared the machine for most of the run (an ECO round on four threads, a routed trial top on
-eight for the first 80 minutes).
+``PATH``, an empty ``HOME`` and ``PYTHON_EXE``, in a checkout that the lock item could compare.
+Eight threads an ORFS run, eight for the slice's sign-off run and twelve for the top's. It took
+260 minutes (15,589 s) and ended with ``signoff: ct_top failed`` and ``signoff: own-checks
+failed``. Other jobs shared the machine for most of the run (an ECO round on four threads, and
+a routed trial top on eight for the first 80 minutes).
 
 Timeline
 --------

@@ -93,9 +93,10 @@ after the tree is built.
 
 The 36 clock pins at 210 ps are the registers of the north strip's middle column between the
 table banks (the table writer's ``sram_wdata`` and the backend table's ``read_word`` and
-``br_backend``), on one leaf net driven by a BUFx12 at the column's west edge. No clock pin was
-over 60 ps at the tree stage; the slew came with the routed wire through the table channel.
-
+``br_backend``), on one leaf net (``clknet_3_6__leaf_clknet_north_clk_3``, 13 registers over
+40 x 21 um) driven by a BUFx12 at the column's west edge. The clock slews of this run were not
+measured before routing, so whether the routed wire through the table channel or the tree
+itself gives the slew is still to be read.
 
 Own checks
 ----------

@@ -74,8 +74,9 @@ Known weaknesses:
   registers on a deep column (the register block's) are clocked about 75 ps after those on the
   response FIFO's column (611 ps late against 481 ps early at SS). The worst setup paths run between those
   columns. The columns' latencies are not balanced after the tree is built.
-* The leaf clock nets of the north strip's middle column, between the table banks, reach 210 ps
-  of slew once routed, against none over 60 ps at the tree stage.
+* The leaf clock net of the north strip's middle column, between the table banks, reaches 210 ps
+  of slew once routed. Its buffer stands at the column's west edge; this run's clock slews were
+  not measured before routing.
 * The slice's setup margin is +2.8 ps, on the overflow bits' set index.
 * The hold and transition ECO (`make eco`) routes clean now, but on the slice it left setup at
   -7.7 ps and 28 pins over 120 ps, and its database lost the router's patches to the extraction

@@ -98,7 +98,7 @@ signoff/ct_slice_eco.toml`` (the whole configuration, six threads):
 item                   base (ECO limits, flow's STA)        after the round (sign-off)
 =====================  ===================================  ======================================
 setup WNS, func SS     +2.8 ps at sign-off with base limits  -7.7 ps, ``oc_set[3]`` to ``u_overflow/mark[251]``, 2 endpoints
-hold WNS, SS and FF    +3.5 ps at FF                        pass at both corners and modes
+hold WNS, SS and FF    +12.8 ps SS, +3.5 ps FF (flow)       +31.5 ps SS, +8.3 ps FF (sign-off)
 pins over 120 ps, SS   216                                  28 (worst 144.4 ps, ``_1100_/A``)
 cells changed          0                                    444 (2.47%)
 routing                pass                                 fail, about 12,000 violations (below)

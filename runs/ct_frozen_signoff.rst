@@ -20,7 +20,7 @@ top synthesized, placed, tree built, global route      21, 66, 83, 107
 slice detailed route (86 min, 13.4 GB), finish, views  104, 106, 107
 slice sign-off run done                                124
 top detailed route (101 min, 17.5 GB), finish, views   208, 217, 218
-top sign-off run (41 min), own checks beside it       218 to 260
+top sign-off run (41 min), own checks beside it        218 to 260
 =====================================================  ======================
 
 Slice

@@ -15,14 +15,14 @@ modules (14,678 or 14,681 cells against 14,677 in the slice). The macro builds t
 as before, and both levels synthesize to the same netlist, from the flow's own synthesis in two
 build folders of the same checkout, before (f1a4c71) and after the change:
 
-========  ======  ==============  ==============  ======  =============
-level     run     ``1_2_yosys.v``  SHA-1           cells   area (um2)
-========  ======  ==============  ==============  ======  =============
-ct_slice  before  2,127,180 B     e68827cf7c35    14,677  7,619.99
-ct_slice  after   2,127,180 B     e68827cf7c35    14,677  7,619.99
-ct_top    before  3,971,374 B     3f940c16de1b    27,353  47,661.76
-ct_top    after   3,971,374 B     3f940c16de1b    27,353  47,661.76
-========  ======  ==============  ==============  ======  =============
+========  ======  ===============  ============  ======  ==========
+level     run     ``1_2_yosys.v``  SHA-1         cells   area (um2)
+========  ======  ===============  ============  ======  ==========
+ct_slice  before  2,127,180 B      e68827cf7c35  14,677  7,619.99
+ct_slice  after   2,127,180 B      e68827cf7c35  14,677  7,619.99
+ct_top    before  3,971,374 B      3f940c16de1b  27,353  47,661.76
+ct_top    after   3,971,374 B      3f940c16de1b  27,353  47,661.76
+========  ======  ===============  ============  ======  ==========
 
 ``cmp`` found both pairs identical, and so are ``1_synth.sdc`` and the canonical RTLIL. The top
 was synthesized on the slice's early views of the frozen slice's build. After the change the

@@ -94,16 +94,16 @@ The flow's setup figure times ``scan_en`` at the functional clock, which sign-of
 (``func`` holds it at 0), so sign-off is the measure. ``signoff run
 signoff/ct_slice_eco.toml`` (the whole configuration, six threads):
 
-=====================  ===================================  ======================================
-item                   base (ECO limits, flow's STA)        after the round (sign-off)
-=====================  ===================================  ======================================
-setup WNS, func SS     +2.8 ps at sign-off with base limits  -7.7 ps, ``oc_set[3]`` to ``u_overflow/mark[251]``, 2 endpoints
-hold WNS, SS and FF    +12.8 ps SS, +3.5 ps FF (flow)       +31.5 ps SS, +8.3 ps FF (sign-off)
-pins over 120 ps, SS   216                                  28 (worst 144.4 ps, ``_1100_/A``)
-cells changed          0                                    444 (2.47%)
-routing                pass                                 fail, about 12,000 violations (below)
-frozen, equiv, rtl     n/a                                  pass
-=====================  ===================================  ======================================
+====================  =======================================  ==================================================
+item                  base (ECO limits)                        after the round (sign-off)
+====================  =======================================  ==================================================
+setup WNS, func SS    +2.8 ps (sign-off with the base limits)  -7.7 ps, ``oc_set[3]`` to ``u_overflow/mark[251]``
+hold WNS              +12.8 ps SS, +3.5 ps FF (flow's STA)     +31.5 ps SS, +8.3 ps FF
+pins over 120 ps, SS  216 (flow's STA)                         28 (worst 144.4 ps, ``_1100_/A``)
+cells changed         0                                        444 (2.47%)
+routing               pass                                     fail, about 12,000 markers (below)
+frozen, equiv, rtl    n/a                                      pass
+====================  =======================================  ==================================================
 
 The routing item read Min_Area, Corner_Spacing and end-of-line violations all over the die,
 on nets that the round never touched, and noted that no wire had a patch: the round wrote its

@@ -116,5 +116,10 @@ pins stay over 120 ps once the new wires are routed; both want a second repair p
 routed database's own extraction, with an incremental route after it, which the round does
 not have yet.
 
-Still open for the slice's ECO: setup (-7.7 ps), slews (28 pins), the round with the write
-order fixed (running when this was written), and everything of the top's round.
+The same round with the database written before extraction (a4ddc46) gave the same cells and
+figures, and ``signoff run signoff/ct_slice_eco.toml --only routing,lvs,slack,electrical`` then
+passed routing (6 of 6) and lvs (7 of 7, no shape missing from the GDS); slack and electrical
+failed as before. DRC was not rerun on it.
+
+Still open for the slice's ECO: setup (-7.7 ps), slews (28 pins) and a full sign-off run of the
+fixed round; everything of the top's round.

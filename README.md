@@ -78,9 +78,10 @@ Known weaknesses:
   of slew once routed. Its buffer stands at the column's west edge; this run's clock slews were
   not measured before routing.
 * The slice's setup margin is +2.8 ps, on the overflow bits' set index.
-* The hold and transition ECO (`make eco`) routes clean now, but on the slice it left setup at
-  -7.7 ps and 28 pins over 120 ps, and its database lost the router's patches to the extraction
-  (fixed, not yet rerun to the end; `runs/ct_slice_eco.rst`). The top's round has not run.
+* The hold and transition ECO (`make eco`) routes clean now and passes routing and LVS at
+  sign-off, but on the slice it leaves setup at -7.7 ps and 28 pins over 120 ps
+  (`runs/ct_slice_eco.rst`). The top's round has not run, and `make signoff` does not call it
+  yet.
 * The sign-off configuration cannot tighten a limit that the included locked limits set, so the
   ECO revision's 10 ps and 120 ps stand in its SDCs, which sign-off judges; `make
   check-eco-limits` fails if an ECO SDC loosens either.

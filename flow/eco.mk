@@ -37,16 +37,27 @@ eco_orfs = cd $(FLOW_HOME) && MAKEFLAGS= make --no-print-directory \
 eco_ct_slice_inputs =
 eco_ct_top_inputs = $(addprefix $(call eco_views,ct_slice)/ct_slice,.lef _slow.lib _fast.lib .gds)
 
-# REPAIR ROUND, FINAL REPORT AND GDS
+# REPAIR ROUNDS, FINAL REPORT AND GDS
+# The first round repairs on the base's sign-off parasitics and routes. The
+# second repairs what the routed wires left on the first round's own extraction
+# (on the slice of make signoff of f1a4c71 the first round left setup at
+# -7.7 ps and 28 pins over 120 ps), and writes its start unchanged when every
+# limit is met.
+eco_margins = ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_MAX_BUFFER_PERCENT=$(ECO_MAX_BUFFER_PERCENT)
+
 # A static pattern, so that make names a missing base file.
 $(foreach level,$(check_levels),$(ECO_DIR)/$(level)/eco.done): $(ECO_DIR)/%/eco.done: $$(call results,$$*)/6_final.odb $$(call eco_parasitics,$$*)/SS.spef \
     $$(call eco_parasitics,$$*)/FF.spef flow/scripts/eco.tcl constraints/$$*.sdc constraints/$$*_eco.sdc \
     scripts/check_eco_moves.tcl $$(eco_$$*_inputs)
-	$(call eco_orfs,$*) run RUN_SCRIPT=$(FLOW_DIR)/scripts/eco.tcl RUN_LOG_NAME_STEM=eco \
-	  ECO_START=$(call results,$*)/6_final.odb \
+	$(call eco_orfs,$*) run RUN_SCRIPT=$(FLOW_DIR)/scripts/eco.tcl RUN_LOG_NAME_STEM=eco_round1 \
+	  ECO_START=$(call results,$*)/6_final.odb ECO_OUTPUT=eco_round1 \
 	  'ECO_SPEF=slow $(call eco_parasitics,$*)/SS.spef fast $(call eco_parasitics,$*)/FF.spef' \
-	  ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
-	  ECO_MAX_BUFFER_PERCENT=$(ECO_MAX_BUFFER_PERCENT)
+	  $(eco_margins)
+	$(call eco_orfs,$*) run RUN_SCRIPT=$(FLOW_DIR)/scripts/eco.tcl RUN_LOG_NAME_STEM=eco_round2 \
+	  ECO_START=$(call eco_results,$*)/eco_round1.odb ECO_OUTPUT=6_1_fill ECO_SKIP_IF_MET=1 \
+	  'ECO_SPEF=slow $(call eco_results,$*)/eco_round1.spef fast $(call eco_results,$*)/eco_round1.spef' \
+	  $(eco_margins)
 	cp $(call eco_results,$*)/6_1_fill.sdc $(call eco_results,$*)/6_final.sdc
 	$(call eco_orfs,$*) do-6_report do-gds
 	cd $(REPO_DIR) && CHECK_BASE_ODB=$(call results,$*)/6_final.odb CHECK_ODB=$(call eco_results,$*)/6_final.odb \

@@ -43,7 +43,30 @@ set_propagated_clock [all_clocks]
 # The SDC's set_load is timed only once the SPEF is read again.
 read_parasitics
 set_dont_use $::env(DONT_USE_CELLS)
-report_figures "base database with its sign-off parasitics"
+report_figures "start database with the parasitics of $::env(ECO_SPEF)"
+
+# OUTPUT
+# A round writes ECO_OUTPUT.odb and .sdc in the results folder, and its own
+# extraction as ECO_OUTPUT.spef.
+set output $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)
+
+# A later round on a database that already meets every limit at both corners
+# writes it unchanged.
+proc limits_met {} {
+  foreach corner [sta::scenes] {
+    if {[sta::worst_slack_scene $corner max] < 0 || [sta::worst_slack_scene $corner min] < 0} {
+      return 0
+    }
+  }
+  expr {[sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0}
+}
+if {[info exists ::env(ECO_SKIP_IF_MET)] && $::env(ECO_SKIP_IF_MET) && [limits_met]} {
+  puts "eco: every limit met at the start, database written unchanged"
+  write_db $output.odb
+  write_sdc -no_timestamp $output.sdc
+  file copy -force [lindex $::env(ECO_SPEF) 1] $output.spef
+  exit
+}
 
 # STARTING CELLS
 set base {}
@@ -205,13 +228,13 @@ foreach object $frozen {
 # Extraction drops the router's patches (min-area and the like), so the
 # database is written first. Written after it, the slice's ECO read some 12,000
 # routing violations at sign-off against none after detailed routing.
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+write_db $output.odb
+write_sdc -no_timestamp $output.sdc
 
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 # The timer keeps the parasitics read at the start until new ones are read.
-set spef $::env(RESULTS_DIR)/eco_extracted.spef
+set spef $output.spef
 write_spef $spef
 foreach corner [sta::scenes] {
   read_spef -corner $corner $spef

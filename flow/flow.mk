@@ -9,8 +9,13 @@ VARIANT ?= base
 PYTHON ?= $(or $(PYTHON_EXE),python3)
 OPENROAD ?= openroad
 
-# Every ORFS and OpenROAD run takes eight threads.
+# Every ORFS and OpenROAD run takes eight threads, except the top's detailed
+# routing: it is the longest step of make signoff (101 minutes at eight
+# threads in make signoff of f1a4c71, 7.2 threads busy on average), and
+# runs once the slice is routed, beside the slice's sign-off alone.
 NUM_CORES := 8
+route_cores_ct_top := 12
+route_cores = $(or $(route_cores_$(1)),$(NUM_CORES))
 # DFFHQx4 has no scan twin; the platform sets this list, so it goes on the command line.
 DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
@@ -52,6 +57,10 @@ ct_top_slice_views = $(addprefix $(ct_slice_early_views)/,ct_slice.lef ct_slice_
 
 ct_slice_floorplan_inputs = flow/ct_slice/pins.tcl flow/ct_slice/macros.tcl flow/ct_slice/pdn.tcl
 ct_top_floorplan_inputs = flow/ct_top/pins.tcl flow/ct_top/pin_order.txt flow/ct_top/macros.tcl flow/ct_top/pdn.tcl
+ct_slice_gpl_inputs =
+ct_top_gpl_inputs = flow/ct_top/table_region.tcl
+ct_slice_cts_inputs =
+ct_top_cts_inputs = flow/ct_top/clock_trunk.tcl
 ct_slice_synth_inputs =
 ct_top_synth_inputs = $(ct_top_slice_views)
 ct_slice_finish_inputs =
@@ -82,7 +91,7 @@ $(BUILD_DIR)/%/stamps/$(VARIANT)/floorplan.done: $$(@D)/floorplan.key
 $(BUILD_DIR)/%/stamps/$(VARIANT)/gpl.key: FORCE $$(@D)/floorplan.done
 	$(key) $@ $(@D)/floorplan.done flow/$*/config.mk:DESIGN flow/$*/config.mk:PLACEMENT \
 	  flow/scripts/connect_supplies.tcl flow/scripts/place_repair.tcl flow/scripts/global_place_hook.tcl \
-	  flow/scripts/scan_stitch.tcl
+	  flow/scripts/scan_stitch.tcl $($*_gpl_inputs)
 
 $(BUILD_DIR)/%/stamps/$(VARIANT)/gpl.done: $$(@D)/gpl.key
 	$(call orfs,$*) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
@@ -96,7 +105,8 @@ $(BUILD_DIR)/%/stamps/$(VARIANT)/place.done: $$(@D)/gpl.done
 # CLOCK TREE
 $(BUILD_DIR)/%/stamps/$(VARIANT)/cts.key: FORCE $$(@D)/place.done
 	$(key) $@ $(@D)/place.done flow/$*/config.mk:CLOCK\ TREE constraints/$*.sdc \
-	  flow/scripts/set_rc.tcl flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl
+	  flow/scripts/set_rc.tcl flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl flow/scripts/column_balance.tcl \
+	  $($*_cts_inputs)
 
 $(BUILD_DIR)/%/stamps/$(VARIANT)/cts.done: $$(@D)/cts.key
 	$(call orfs,$*) do-cts
@@ -112,7 +122,7 @@ $(BUILD_DIR)/%/stamps/$(VARIANT)/grt.done: $$(@D)/grt.key
 
 # DETAILED ROUTE AND FILL
 $(BUILD_DIR)/%/stamps/$(VARIANT)/route.done: $$(@D)/grt.done
-	$(call orfs,$*) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call orfs,$*) NUM_CORES=$(call route_cores,$*) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $< $@
 
 # FINAL REPORT, EXTRACTION AND GDS

@@ -26,6 +26,41 @@ foreach box $slice_boxes {
 }
 set boundaries [lsort -integer $boundaries]
 
+# COLUMNS AROUND MACROS
+# A strip's macros stand in a row with narrow gaps, and a column boundary in a
+# gap split the gap's sinks between two columns. The tree of the column on the
+# far side then drove them from the next gap, and its leaf wires ran round the
+# macro: 13 clock pins of the north strip at 210 ps after routing, 60 ps at the
+# tree stage. Within the macros' span the boundaries are therefore the macros'
+# middles, so that each gap and the band below it make one column.
+proc strip_boundaries {boundaries y_min y_max} {
+  set block [ord::get_db_block]
+  set middles {}
+  set west {}
+  set east {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] || [$master getName] eq "ct_slice"} continue
+    set box [$inst getBBox]
+    if {[$box yMin] < $y_min || [$box yMax] > $y_max} continue
+    lappend middles [expr {([$box xMin] + [$box xMax]) / 2}]
+    lappend west [$box xMin]
+    lappend east [$box xMax]
+  }
+  if {![llength $middles]} {
+    return $boundaries
+  }
+  set west [tcl::mathfunc::min {*}$west]
+  set east [tcl::mathfunc::max {*}$east]
+  set result $middles
+  foreach boundary $boundaries {
+    if {$boundary < $west || $boundary > $east} {
+      lappend result $boundary
+    }
+  }
+  return [lsort -integer $result]
+}
+
 proc channel_of {x channels} {
   set index 0
   foreach channel $channels {
@@ -84,8 +119,12 @@ proc hang_columns {master name strip_net sinks boundaries} {
 # CLOCK GATES
 # Each gate is moved to the middle of the registers it clocks. Left where the
 # placer put it, beside its enable logic, a gate drove its tree's root up to
-# 70 um away at up to 222 ps. A middle that falls in the slices' row is moved
-# to the nearer strip.
+# 70 um away at up to 222 ps. A middle that falls on a slice is moved to the
+# nearest strip or channel, and one in a channel stays there. Moved to a strip
+# always, the counters' gates drove their trees' roots in a channel over up to
+# 36 um, at up to 130 ps on global routes, and the response FIFO's gates,
+# whose registers stand beside a slice's north-east corner, over 20 um at up
+# to 74 ps.
 set gate_spots [dict create]
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} continue
@@ -100,8 +139,15 @@ foreach inst [$block getInsts] {
   if {![llength $points]} continue
   lassign [box_centre $points] x y
   set master [$inst getMaster]
-  if {$y > $south_edge && $y < $north_edge} {
-    set y [expr {$y - $south_edge < $north_edge - $y ? $south_edge - [$master getHeight] : $north_edge + [$master getHeight]}]
+  foreach box $slice_boxes {
+    lassign $box west south east north
+    if {$x <= $west || $x >= $east || $y <= $south || $y >= $north} continue
+    set moves [list \
+      [list [expr {$y - $south_edge}] $x [expr {$south_edge - [$master getHeight]}]] \
+      [list [expr {$north_edge - $y}] $x [expr {$north_edge + [$master getHeight]}]] \
+      [list [expr {$x - $west}] [expr {$west - [$master getWidth]}] $y] \
+      [list [expr {$east - $x}] [expr {$east + [$master getWidth]}] $y]]
+    lassign [lindex [lsort -integer -index 0 $moves] 0] -> x y
   }
   set x [expr {round($x - [$master getWidth] / 2.0)}]
   set y [expr {round($y - [$master getHeight] / 2.0)}]
@@ -123,7 +169,8 @@ foreach inst [$block getInsts] {
 # port, so that the tree builder builds one tree a strip and balances them.
 # A strip is 33 um high and 413 um long, and a tree over it stopped splitting
 # at 15 sinks, with leaf nets 100 um long. Its sinks are therefore split into
-# columns half a slice wide first. Sinks in a channel hang on a buffer at the channel's foot.
+# columns half a slice wide first (around macros, see above). Sinks in a
+# channel hang on a buffer at its foot or its head (see below).
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] {
     set port [$block findBTerm [get_full_name $source]]
@@ -165,16 +212,9 @@ foreach clock [all_clocks] {
 
     lassign [box_centre $south] x y
     set south_net [place_buffer $trunk_buffer clkbuf_south_$name $port_net $x $y]
-    set south_columns [hang_columns $trunk_buffer south_${name} $south_net $south $boundaries]
-
-    dict for {index sinks} $channel_sinks {
-      lassign [box_centre $sinks] x y
-      set y [tcl::mathfunc::min {*}[lmap sink $sinks {lindex $sink 1}]]
-      set net [place_buffer $trunk_buffer clkbuf_channel_${index}_$name $south_net $x $y]
-      foreach sink $sinks {
-        [lindex $sink 2] connect $net
-      }
-    }
+    set die [$block getDieArea]
+    set south_columns [hang_columns $trunk_buffer south_${name} $south_net $south \
+      [strip_boundaries $boundaries [$die yMin] $south_edge]]
 
     set start [expr {$south_edge - [$trunk_buffer getHeight]}]
     set stages [expr {int(ceil(($north_edge - $start) / double($spacing)))}]
@@ -185,7 +225,29 @@ foreach clock [all_clocks] {
     }
     set north_net [place_buffer $trunk_buffer clkbuf_north_$name $net $trunk_x \
       [expr {$north_edge + [$trunk_buffer getHeight]}]]
-    set north_columns [hang_columns $trunk_buffer north_${name} $north_net $north $boundaries]
+    set north_columns [hang_columns $trunk_buffer north_${name} $north_net $north \
+      [strip_boundaries $boundaries $north_edge [$die yMax]]]
+
+    # A channel's sinks in its lower half hang on a buffer below the lowest of
+    # them, fed from the south strip, and those in its upper half on one above
+    # the highest, fed from the north strip. All on one buffer at the foot, the
+    # middle channel's tree ran up 170 um, and its registers at the top were
+    # clocked 72 ps after the strips' on global routes.
+    set middle [expr {($south_edge + $north_edge) / 2}]
+    dict for {index sinks} $channel_sinks {
+      set lower [lmap sink $sinks {expr {[lindex $sink 1] <= $middle ? $sink : [continue]}}]
+      set upper [lmap sink $sinks {expr {[lindex $sink 1] > $middle ? $sink : [continue]}}]
+      foreach group [list $lower $upper] suffix {"" n} strip_net [list $south_net $north_net] {
+        if {![llength $group]} continue
+        lassign [box_centre $group] x y
+        set ys [lmap sink $group {lindex $sink 1}]
+        set y [expr {$suffix eq "" ? [tcl::mathfunc::min {*}$ys] : [tcl::mathfunc::max {*}$ys]}]
+        set net [place_buffer $trunk_buffer clkbuf_channel_${index}${suffix}_$name $strip_net $x $y]
+        foreach sink $group {
+          [lindex $sink 2] connect $net
+        }
+      }
+    }
     utl::info FLW 861 [format "cts: %s split into %d south sinks in %d columns, %d north in %d, %d channel sinks, %d trunk stages" \
       $name [llength $south] $south_columns [llength $north] $north_columns \
       [llength [concat {*}[dict values $channel_sinks]]] $stages]

@@ -93,8 +93,11 @@ export POST_CTS_TCL = $(FLOW_DIR)/scripts/cts_post.tcl
 export CTS_MAX_WIRE_LENGTH = 70
 # Longest wire of a slice clock feed between repeaters.
 export CTS_FEED_SPAN = 40
-# Flat timing reads hold inside a block 4 to 6 ps worse than alone.
-export HOLD_SLACK_MARGIN = 10
+# Flat timing reads hold inside a block 4 to 6 ps worse than alone. In make
+# signoff of f1a4c71 the top lost 9.6 ps of hold from global routing (+10.0)
+# to sign-off (+0.4 at FF), and flat timing read -2.6 ps on a path of its own,
+# so the flow repairs hold to 15 ps.
+export HOLD_SLACK_MARGIN = 15
 export SKIP_REPORT_METRICS = 1
 
 # ROUTING

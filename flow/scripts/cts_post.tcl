@@ -38,6 +38,14 @@ proc pin_slew {name} {
   get_property [get_pins $name] slew_max
 }
 
+proc mean_arrival {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [pin_arrival $pin]}]
+  }
+  expr {$total / [llength $pins]}
+}
+
 proc centre {box} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
@@ -160,6 +168,16 @@ if {[info exists ::env(CTS_MAX_WIRE_LENGTH)]} {
 }
 estimate_parasitics -placement
 
+# COLUMN BALANCE
+# The columns of the strips are levelled here, on placement parasitics. On the
+# global routes of the first trial they had drifted apart again by up to 40 ps;
+# levelled there too, with the buffers routed incrementally ahead of the
+# stage's timing repair, the repair stopped on EST-0104 (inconsistent
+# parasitics state), so the balance is made at this stage only.
+source $::env(FLOW_DIR)/scripts/column_balance.tcl
+ct_balance_columns "the tree stage"
+estimate_parasitics -placement
+
 # HARDENED BLOCK CLOCKS
 # Each block gets a buffer beside its clock pin, fed from the ungated net of its
 # clock that brings the block's own flops, with the insertion delay from its
@@ -263,14 +281,6 @@ proc feed_candidates {root buffer_x buffer_y span boxes} {
     }
   }
   return $candidates
-}
-
-proc mean_arrival {pins} {
-  set total 0.0
-  foreach pin $pins {
-    set total [expr {$total + [pin_arrival $pin]}]
-  }
-  expr {$total / [llength $pins]}
 }
 
 set dbu [$block getDbUnitsPerMicron]

@@ -101,10 +101,24 @@ probe) has 917 ps of data path, through the backend table's word select with 88 
 two BUFx16f, and is launched in north column 4 at 600 ps and captured in north column 5 at
 533 ps. In trial 5, ``u_table_writer/active_bank`` to ``read_data[1]`` (-107.1 ps, probe) is
 launched in south column 3 at 543 ps and captured in north column 5 at 474 ps, with 941 ps of
-data path from the south strip up the middle channel to the table and back. Levelled on
-placement parasitics at the tree stage, the columns are up to 70 ps apart on global routes,
-and the launching registers of the table reads sit in the later ones. ``u_exception_fifo``'s
-``out_data`` from the ``ex_ready`` port (-20.6 to -31.5 ps, probe) follows. Not yet tried: a
-tree-stage estimate that routes the clock (leaf nets on M2 and M3), a register location for
-``active_bank`` and ``target`` nearer the table, and useful skew on the ``read_data``
-registers.
+data path from the south strip up the middle channel to the table and back.
+
+The columns themselves are level on global routes: their registers' mean arrivals (probe, late
+derate) lie between 534 and 563 ps, and north column 5 spans 530 to 542 ps. The 69 ps between
+launch and capture on that path are mostly the derates: the launch is clocked through the south
+strip and the capture through the trunk, so the two clock paths part at the root buffer, and
+5% late on the launch and 5% early on the capture over some 500 ps each cost about 50 ps, of
+which the reconvergence credit gives back 8.6 ps. A path between the strips pays this on every
+trial; a path inside one column does not. So the table reads fail because their launching
+registers (``active_bank`` in the south strip, ``target`` in another column) stand away from
+the table they select in, not because of the columns' balance.
+
+Estimate of the tree stage against global routes (probe, trial 5, columns' mean arrivals): with
+clock wires estimated as M5 (the flow's setting) the north columns read 14 to 17 ps later than
+on global routes and the south ones 0 to 6 ps earlier; estimated as M3 the north ones agree
+within 3 ps and the south ones read 8 to 12 ps early. Either is within a buffer of the routes.
+
+``u_exception_fifo``'s ``out_data`` from the ``ex_ready`` port (-20.6 to -31.5 ps, probe)
+follows. Not yet tried: a register location for ``active_bank`` and ``target`` beside the
+table (as ``table_region.tcl`` does for the table's read registers), a trunk that shares more
+of the path between the strips, and useful skew on the ``read_data`` registers.

@@ -54,11 +54,17 @@ for {set step 2} {$step < [llength $rows]} {incr step 2} {
 
 # PLACEMENT
 # Two registers a row, after the row's end cap and two sites apart.
-set registers [lmap cell [get_cells {u_backend_table/br_backend* u_backend_table/read_word* u_backend_table/read_sram*}] {
+# The table writer's bank select joins them: it drives 555 loads in the table
+# and 3 elsewhere, and left free it was placed in the south strip at the foot of
+# the middle channel, beside its enable logic. Every table read then started in
+# the south strip and ended in the north one, whose clocks part at the root, and
+# the derates on the two clock paths cost those reads about 50 ps of setup.
+set registers [lmap cell [get_cells {u_backend_table/br_backend* u_backend_table/read_word* u_backend_table/read_sram*
+    u_table_writer/active_bank*}] {
   sta::sta_to_db_inst $cell
 }]
-if {[llength $registers] != 22} {
-  utl::error FLW 852 "expected 22 table read registers, found [llength $registers]"
+if {[llength $registers] != 23} {
+  utl::error FLW 852 "expected 23 table read registers, found [llength $registers]"
 }
 set fixed {}
 foreach inst [$block getInsts] {

@@ -121,5 +121,51 @@ figures, and ``signoff run signoff/ct_slice_eco.toml --only routing,lvs,slack,el
 passed routing (6 of 6) and lvs (7 of 7, no shape missing from the GDS); slack and electrical
 failed as before. DRC was not rerun on it.
 
-Still open for the slice's ECO: setup (-7.7 ps), slews (28 pins) and a full sign-off run of the
-fixed round; everything of the top's round.
+Two rounds (09508f7)
+--------------------
+
+``make eco-ct_slice`` now runs a second round from the first round's database on its own
+extraction. It ran at commit d62cb84 on the same base slice and sign-off parasitics as above,
+six threads (``ECO_CORES=6`` on the command line; make's own setting is eight), beside a routed
+trial top on twelve, in 104 minutes in all. The first round repeated the cells and figures of
+the round above; the second:
+
+::
+
+    eco:   slow  setup WNS    -8.8 ps, hold WNS    31.5 ps      (round 1's database, its extraction)
+    eco:   fast  setup WNS   175.3 ps, hold WNS     8.3 ps
+    eco:   hold TNS 0.0 ps, transition violations 28, capacitance violations 0
+    [INFO RSZ-0038] Inserted 34 buffers in 28 nets.
+    [INFO RSZ-0051] Resized 7 instances: 4 up, 0 up match, 0 down, 3 VT
+    [INFO RSZ-0032] Inserted 22 hold buffers.
+    eco: wires removed from 67 changed nets
+    eco: ECO database, extracted by the flow's rules
+    eco:   slow  setup WNS    10.3 ps, hold WNS    33.9 ps
+    eco:   fast  setup WNS   175.1 ps, hold WNS    11.7 ps
+    eco:   hold TNS 0.0 ps, transition violations 0, capacitance violations 0
+    eco moves: 462 added, 43 resized (10 of them moved), 0 moved, 0 removed
+    eco moves: 505 changed cells, 2.81% of the base (at most 3%)
+
+The second round's detailed routing went 733, 153, 153, 29 and 0 violations. Then ``make
+eco-slice-views`` and ``signoff run signoff/ct_slice_eco.toml -j 6`` on the result:
+**SIGNOFF FAIL, 29 passed**, failed only ``record`` ("runs/signoff.csv has no row for
+ct_slice-eco"); lock, placement, grid, size, structure, equiv, design, crossings, frozen,
+parasitics, electrical, corners, slack, lvs, exceptions, constrained, clocks, sdc, routing,
+rtl, macros, power, bench, ir, coverage, gatesim, drc, mutants and goals passed. The same
+command with ``--record`` then wrote the row (``runs/signoff.csv``).
+
+===========================  ==============================  ===========================================
+figure                       base (ECO limits)               after two rounds (sign-off)
+===========================  ==============================  ===========================================
+setup WNS, func SS           +2.8 ps (base limits)           +10.5 ps
+hold WNS, 10 ps uncertainty  +12.8 ps SS, +3.5 ps FF (flow)  +33.9 ps SS, +11.7 ps FF
+worst data slew              216 pins over 120 ps (flow)     115.7 ps at SS, no pin over 120 ps
+cells changed                0                               505 (2.81% of 17,958)
+placed cells, cell area      17,958                          18,420, 2,761.96 um2
+IR drop, power               0.178%, 28.34 mW                0.179%, 28.35 mW
+mutants                      29 of 30, 19 of 20              29 of 30, 19 of 20
+===========================  ==============================  ===========================================
+
+Not run on this revision yet: the own checks (flat timing with 10 ps, clock slew, hold buffers,
+SLVT, scan shift on the ECO netlist), the top's round, and ``make signoff`` calling the ECO.
+The change share is 2.81% against the 3% allowed.

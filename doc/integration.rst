@@ -213,4 +213,12 @@ README names under Status.
   column, which also puts 21 pins over the 160 ps data limit at slow.
 * Flat timing: setup -37.1 ps at slow and hold -2.6 ps at fast, both in ``func``. Across a slice
   boundary the worst setup is +2.4 ps and the worst hold +9.4 ps.
-* The ECO revision is not yet built to sign-off at either level.
+* The ECO revision is not yet built to sign-off by ``make signoff`` at either level. Its slice,
+  built by ``make eco-ct_slice`` from the slice of that run, passed every sign-off item of its
+  configuration (setup +10.5 ps, hold +11.7 ps at fast with 10 ps of uncertainty, no pin over
+  120 ps, 2.81% of the cells changed); the top's ECO round has not run.
+
+Since that run the top's clock tree was rebuilt (``runs/ct_top_clock_columns.rst``). A routed
+trial of it on the same placement passed the clock checks and flat hold, and missed setup by
+144 ps on a table read; the items above are those of make signoff of f1a4c71 until
+``make signoff`` runs again.

@@ -302,6 +302,22 @@ Runs
      -
      - some 12,000 routing markers (patches lost, fixed since)
      - 444 cells changed (2.47%)
+   * - top, trial 5 of the rebuilt tree on the placed top of f1a4c71 (``ct_top_clock_columns.rst``), partial sign-off run
+     - 6_final, GDS
+     - -144.0
+     - -413.4
+     - +3.6 (FF)
+     - 0 (global route)
+     - 0 (sign-off routing); drc not run
+     - not read
+   * - slice ECO, two rounds, on the slice of f1a4c71 (``ct_slice_eco.rst``), ECO sign-off run
+     - ECO 6_final, GDS
+     - +10.5
+     - 0
+     - +33.9 (SS), +11.7 (FF) with 10 ps uncertainty
+     -
+     - 0 (sign-off drc and routing)
+     - 505 cells changed (2.81%), 2,762.0
 
 The first routed slice took nine detailed-routing iterations (14,666 violations after the first, 0
 after the ninth), about 90 minutes on eight threads beside other runs. Its sign-off run
@@ -312,7 +328,8 @@ data slew and gate-level simulation, which stand in ``signoff/pending``.
 Overflow is the global placer's final density overflow. There is no routing yet, so the
 DRC count is that of ``check_placement``.
 
-Pictures: ``ct_top_base.png`` and ``ct_slice_base.png`` show the levels of ``make signoff`` of
+Pictures: ``ct_top_trial5.png`` shows the routed top of trial 5 (``ct_top_clock_columns.rst``),
+``ct_top_base.png`` and ``ct_slice_base.png`` the levels of ``make signoff`` of
 f1a4c71, ``ct_top_signoff_build.png`` and ``ct_slice_signoff_build.png`` those of the first
 ``make signoff``, ``ct_top_routed.png`` and ``ct_slice_routed.png`` the earlier routed levels; ``ct_slice_place.png`` and ``ct_top_place.png`` show the placed levels at ``PENDING``
 21 (cells grey, SRAMs green, slices red).

@@ -122,3 +122,58 @@ within 3 ps and the south ones read 8 to 12 ps early. Either is within a buffer 
 follows. Not yet tried: a register location for ``active_bank`` and ``target`` beside the
 table (as ``table_region.tcl`` does for the table's read registers), a trunk that shares more
 of the path between the strips, and useful skew on the ``read_data`` registers.
+
+Bank select beside the table (trial 6)
+--------------------------------------
+
+``u_table_writer/active_bank`` drives 558 loads, 555 of them in the backend table, and the
+placer had put it in the south strip at the foot of the middle channel (204, 32 um), beside its
+enable logic. ``flow/ct_top/table_region.tcl`` now fixes it with the table's 22 read registers
+in the rows between the two middle table SRAMs before global placement. Trial 6 ran global placement
+to global routing with the scripts of trial 5 and that change, on the same floorplan:
+
+==========================================  ============  ============
+figure at global route                      trial 5       trial 6
+==========================================  ============  ============
+clock-tree pins over 60 ps (probe)          0             0
+setup WNS at the end of the stage's repair  -39.5 ps      +0.1 ps
+setup WNS (probe)                           -107.1 ps     -65.0 ps
+setup TNS (probe)                           -344.1 ps     -206.4 ps
+hold WNS (probe)                            +14.6 ps      +11.3 ps
+==========================================  ============  ============
+
+The worst path is now ``u_table_writer/target[12]`` to ``read_data[10]`` (-65.0 ps, probe):
+927 ps of data path through the word select, in which one bit of ``target`` drives about 1,030
+loads, launched at 579 ps and captured at 510 ps between two north columns (34 ps of
+reconvergence credit). Trial 6 was not routed; trial 5 was (below).
+
+Routed trial 5
+--------------
+
+Trial 5's global route was routed with the committed route settings (12 threads, beside the
+slice's ECO on six): 13,317, 1,561, 1,088, 29, 5, 5 and 0 violations, 75 minutes, 18.8 GB at
+the peak (make signoff of f1a4c71: 101 minutes on eight threads). Then the final report and
+GDS, and ``signoff run signoff/ct_top.toml -j 8 --only slack,electrical,clocks,routing,lvs,ir,levels``
+(the slices and their sign-off run of make signoff of f1a4c71), and the own clock-slew and
+flat-timing checks in ``func``:
+
+===========================  ==========================================  ==========================================
+item                         make signoff of f1a4c71                     routed trial 5
+===========================  ==========================================  ==========================================
+clocks (register pins, TT)   fail, 209.7 ps on 36 of 5,828 pins          pass, worst 44.7 ps; port skew 22.0 ps
+own clock slew, slow / fast  69 / 44 pins over 60 ps (212.3 ps)          0 / 0, worst 56.3 / 43.3 ps (a buffer input)
+data slew over 160 ps, SS    21 pins (clock pins of the middle column)   4 pins, ``scan_out[15]`` 178.1 ps
+setup WNS, func SS           -37.1 ps (25 endpoints)                     -144.0 ps (14 endpoints), ``active_bank``
+hold WNS, FF                 +0.4 ps                                     +3.6 ps
+flat timing fast/func hold   -2.6 ps                                     +5.0 ps
+across a slice boundary      setup +2.4 ps, hold +9.4 ps                 setup +7.5 ps, hold +22.1 ps
+IR drop                      1.58% VDD, 1.98% VSS                        1.98% (worst rail)
+routing, lvs                 pass                                        pass
+===========================  ==========================================  ==========================================
+
+The verdict of that partial run was SIGNOFF FAIL: clocks passed every measure but failed on the
+pending row ``ct_top:clocks`` that had nothing left under it (removed), and slack and electrical
+stayed open on their rows. DRC, the bench and the other items were not run on this trial.
+The setup miss is the table read from the bank select in the south strip, which trial 6 moves.
+
+The routed top of trial 5 is pictured in ``ct_top_trial5.png``.

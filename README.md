@@ -35,6 +35,23 @@ below come from that run unless the table names another.
 * Own checks: utilization, outline, SLVT share, hold buffers, pin order, four-state and scan
   shift pass; clock slew and flat timing fail on the top's paths above.
 
+Since that run, and not yet in a `make signoff` run:
+
+* The top's clock tree was rebuilt at the causes of its slews (`runs/ct_top_clock_columns.rst`):
+  the north strip's columns now end at the table SRAMs' middles, the middle channel's registers
+  hang on buffers at its foot and head, clock gates stay beside their registers, and the
+  columns are levelled after the tree is built. On the placed top of f1a4c71 this took the
+  clock-tree pins over 60 ps on global routes from 69 to 0, and the routed trial passed the
+  sign-off clock check (worst 44.7 ps at TT, port skew 22.0 ps), the own clock-slew check at
+  slow and fast (worst 56.3 ps) and flat hold at fast (+5.0 ps); its setup was -144.0 ps on a
+  table read from the bank select, which stood in the south strip. The bank select is now fixed
+  beside the table (trial 6, global route only: -65.0 ps). The top's detailed routing takes 12
+  threads (75 minutes in the trial). Setup at the top is not closed (see Known weaknesses).
+* The hold and transition ECO runs two rounds (`runs/ct_slice_eco.rst`). On the slice of
+  f1a4c71 its sign-off run passed every item but `record` (no row yet), with setup +10.5 ps,
+  hold +11.7 ps at FF with 10 ps of uncertainty, no pin over 120 ps and 2.81% of the cells
+  changed; the run with `--record` wrote its row.
+
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock, slice | 0.943 ns | WNS +2.8 ps at SS | slice sign-off, make signoff of f1a4c71 |
@@ -70,18 +87,20 @@ nothing is added to make up the count.
 
 Known weaknesses:
 
-* The top's north strip is clocked unevenly: its trees are built a column at a time, and
-  registers on a deep column (the register block's) are clocked about 75 ps after those on the
-  response FIFO's column (611 ps late against 481 ps early at SS). The worst setup paths run between those
-  columns. The columns' latencies are not balanced after the tree is built.
-* The leaf clock net of the north strip's middle column, between the table banks, reaches 210 ps
-  of slew once routed. Its buffer stands at the column's west edge; this run's clock slews were
-  not measured before routing.
+* Setup at the top: the table reads into the table writer's `read_data` and the exception
+  FIFO's `out_data` miss. A read launched in the south strip and captured in the north one is
+  clocked through paths that part at the root, and the derates on them cost about 50 ps; one bit
+  of the table writer's `target` drives about 1,030 loads of the word select. On global routes
+  of the placed top of f1a4c71 the worst was -65.0 ps with the bank select fixed beside the
+  table (trial 6, not routed), and the routed trial 5 is recorded in
+  `runs/ct_top_clock_columns.rst`.
+* The columns are levelled on placement parasitics; on global routes their means spread over
+  about 30 ps. Levelling them again inside the global-route stage stopped its timing repair
+  (EST-0104) and is not done.
 * The slice's setup margin is +2.8 ps, on the overflow bits' set index.
-* The hold and transition ECO (`make eco`) routes clean now and passes routing and LVS at
-  sign-off, but on the slice it leaves setup at -7.7 ps and 28 pins over 120 ps
-  (`runs/ct_slice_eco.rst`). The top's round has not run, and `make signoff` does not call it
-  yet.
+* The hold and transition ECO (`make eco`) is signed off on the slice only, from a worktree
+  build, and changes 2.81% of its cells against the 3% allowed. The top's round has not run,
+  and `make signoff` does not call the ECO yet.
 * The sign-off configuration cannot tighten a limit that the included locked limits set, so the
   ECO revision's 10 ps and 120 ps stand in its SDCs, which sign-off judges; `make
   check-eco-limits` fails if an ECO SDC loosens either.

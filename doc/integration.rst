@@ -214,7 +214,7 @@ README names under Status.
 * Flat timing: setup -37.1 ps at slow and hold -2.6 ps at fast, both in ``func``. Across a slice
   boundary the worst setup is +2.4 ps and the worst hold +9.4 ps.
 * The ECO revision is not yet built to sign-off by ``make signoff`` at either level. Its slice,
-  built by ``make eco-ct_slice`` from the slice of that run, passed every sign-off item of its
+  built by ``make eco-ct_slice`` from the slice of that run, gave SIGNOFF PASS on its
   configuration (setup +10.5 ps, hold +11.7 ps at fast with 10 ps of uncertainty, no pin over
   120 ps, 2.81% of the cells changed); the top's ECO round has not run.
 

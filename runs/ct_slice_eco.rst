@@ -152,7 +152,9 @@ eco-slice-views`` and ``signoff run signoff/ct_slice_eco.toml -j 6`` on the resu
 ct_slice-eco"); lock, placement, grid, size, structure, equiv, design, crossings, frozen,
 parasitics, electrical, corners, slack, lvs, exceptions, constrained, clocks, sdc, routing,
 rtl, macros, power, bench, ir, coverage, gatesim, drc, mutants and goals passed. The same
-command with ``--record`` then wrote the row (``runs/signoff.csv``).
+command with ``--record`` (four threads) then wrote the row in ``runs/signoff.csv`` and ended
+in **SIGNOFF PASS ct_slice-eco: 29 passed** (not applicable: antenna, rebuilt, levels, faults,
+record).
 
 ===========================  ==============================  ===========================================
 figure                       base (ECO limits)               after two rounds (sign-off)
@@ -166,6 +168,11 @@ IR drop, power               0.178%, 28.34 mW                0.179%, 28.35 mW
 mutants                      29 of 30, 19 of 20              29 of 30, 19 of 20
 ===========================  ==============================  ===========================================
 
-Not run on this revision yet: the own checks (flat timing with 10 ps, clock slew, hold buffers,
-SLVT, scan shift on the ECO netlist), the top's round, and ``make signoff`` calling the ECO.
-The change share is 2.81% against the 3% allowed.
+Own checks on this ECO slice (``make check-eco-limits-ct_slice check-slvt-ct_slice
+check-hold-buffers-ct_slice`` and ``check-clock-slew-ct_slice.*`` with the ECO slice's files and
+SDC on the command line): ECO limits pass (120 ps and 10 ps read back in both modes), SLVT 0%,
+hold buffers 3.55% (1,345 cells, 98.1 um2, under 8%), clock slew passes at slow and fast in
+both modes. SCANSHIFT
+
+Not run on this revision yet: flat timing with 10 ps (it needs the top's ECO), the top's round,
+and ``make signoff`` calling the ECO. The change share is 2.81% against the 3% allowed.

@@ -48,9 +48,10 @@ Since that run, and not yet in a `make signoff` run:
   beside the table (trial 6, global route only: -65.0 ps). The top's detailed routing takes 12
   threads (75 minutes in the trial). Setup at the top is not closed (see Known weaknesses).
 * The hold and transition ECO runs two rounds (`runs/ct_slice_eco.rst`). On the slice of
-  f1a4c71 its sign-off run passed every item but `record` (no row yet), with setup +10.5 ps,
-  hold +11.7 ps at FF with 10 ps of uncertainty, no pin over 120 ps and 2.81% of the cells
-  changed; the run with `--record` wrote its row.
+  f1a4c71, `make eco-ct_slice` and `signoff run signoff/ct_slice_eco.toml --record` gave
+  **SIGNOFF PASS** (29 passed), with setup +10.5 ps, hold +11.7 ps at FF with 10 ps of
+  uncertainty, no pin over 120 ps and 2.81% of the cells changed; built from a worktree, not by
+  `make signoff`.
 
 | target | specification | measured | run |
 |---|---|---|---|

@@ -175,5 +175,9 @@ The verdict of that partial run was SIGNOFF FAIL: clocks passed every measure bu
 pending row ``ct_top:clocks`` that had nothing left under it (removed), and slack and electrical
 stayed open on their rows. DRC, the bench and the other items were not run on this trial.
 The setup miss is the table read from the bank select in the south strip, which trial 6 moves.
+Of the four data pins over 160 ps, ``scan_out[15]`` (178.1 ps) is driven over 120 um of wire
+(21.6 fF) from a BUFx16f at x = 120 um to its port on the west edge, and
+``u_registers/_1924_/A2`` (177.0 ps) by a BUFx2 75 um away up the middle channel: the repair's
+last segments, left long.
 
 The routed top of trial 5 is pictured in ``ct_top_trial5.png``.

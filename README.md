@@ -95,6 +95,8 @@ Known weaknesses:
   of the placed top of f1a4c71 the worst was -65.0 ps with the bank select fixed beside the
   table (trial 6, not routed), and the routed trial 5 is recorded in
   `runs/ct_top_clock_columns.rst`.
+* Four data pins over 160 ps on the routed trial top (worst the `scan_out[15]` port at 178.1 ps,
+  driven over 120 um of wire).
 * The columns are levelled on placement parasitics; on global routes their means spread over
   about 30 ps. Levelling them again inside the global-route stage stopped its timing repair
   (EST-0104) and is not done.

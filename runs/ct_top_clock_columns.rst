@@ -147,6 +147,32 @@ The worst path is now ``u_table_writer/target[12]`` to ``read_data[10]`` (-65.0 
 loads, launched at 579 ps and captured at 510 ps between two north columns (34 ps of
 reconvergence credit). Trial 6 was not routed; trial 5 was (below).
 
+Read data registers clocked later (trial 7)
+-------------------------------------------
+
+On trial 6's global routes the table writer's 16 ``read_data`` registers, which capture the
+table reads, fed the response FIFO with at least 132.6 ps to spare, and their inputs held by at
+least 21.7 ps. ``cts_post.tcl`` now puts ``CTS_LATE_BUFFERS`` (2) BUFx12 buffers in front of
+the clock pins of the registers named by ``CTS_LATE_REGISTERS`` (the top's ``read_data``), one
+chain for each leaf net they hang on (four nets). Trial 7 ran the tree stage and global route
+again on trial 6's placement:
+
+==========================================  ============  ============
+figure at global route                      trial 6       trial 7
+==========================================  ============  ============
+clock-tree pins over 60 ps (probe)          0             0
+setup WNS at the end of the stage's repair  +0.1 ps       +0.1 ps
+setup WNS (probe)                           -65.0 ps      -27.2 ps
+worst table read (probe)                    -65.0 ps      -22.6 ps (``read_data[8]``)
+setup TNS (probe)                           -206.4 ps     -221.1 ps
+hold WNS (probe)                            +11.3 ps      +13.6 ps
+==========================================  ============  ============
+
+The worst endpoint of trial 7 is the port path ``scan_in`` to ``u_slice3/scan_in[1]``
+(-27.2 ps), then ``read_data[8]``, the response FIFO's entries (-18.8 ps) and ``scan_out[15]``
+(-18.2 ps). The flow's STA times the scan ports in the functional mode, which sign-off holds
+at shift off; whether those two stand at sign-off was not read. Not routed.
+
 Routed trial 5
 --------------
 

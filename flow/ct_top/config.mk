@@ -91,6 +91,11 @@ export POST_CTS_TCL = $(FLOW_DIR)/scripts/cts_post.tcl
 # The tree builder left a 100 um net from a north strip branch to a column at
 # 65 ps of slew. Clock wires are split after the tree is built.
 export CTS_MAX_WIRE_LENGTH = 70
+# The table writer's read data registers capture the table reads (927 ps of
+# data path from the word select) and feed the response FIFO with at least
+# 132 ps to spare (trial 6, global route), so they are clocked later.
+export CTS_LATE_REGISTERS = u_table_writer/read_data*
+export CTS_LATE_BUFFERS = 2
 # Longest wire of a slice clock feed between repeaters.
 export CTS_FEED_SPAN = 40
 # Flat timing reads hold inside a block 4 to 6 ps worse than alone. In make

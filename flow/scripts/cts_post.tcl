@@ -178,6 +178,54 @@ source $::env(FLOW_DIR)/scripts/column_balance.tcl
 ct_balance_columns "the tree stage"
 estimate_parasitics -placement
 
+# LATE REGISTERS
+# Registers named by CTS_LATE_REGISTERS get CTS_LATE_BUFFERS buffers in front
+# of their clock pins, on each leaf net they hang on: useful skew for capture
+# registers whose own outgoing paths have the slack to give. Placed beside the
+# leaf's registers, at their middle.
+if {[info exists ::env(CTS_LATE_REGISTERS)] && [llength $::env(CTS_LATE_REGISTERS)]} {
+  set late_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+  set late_pins [dict create]
+  foreach cell [get_cells $::env(CTS_LATE_REGISTERS)] {
+    set inst [sta::sta_to_db_inst $cell]
+    set pin [$inst findITerm CLK]
+    if {$pin eq "NULL" || [$pin getNet] eq "NULL"} {
+      utl::error FLW 856 "cts: [$inst getName] has no clock pin on a net"
+    }
+    dict lappend late_pins [[$pin getNet] getName] $pin
+  }
+  set late_index 0
+  dict for {net_name pins} $late_pins {
+    set net [$block findNet $net_name]
+    set xs {}
+    set ys {}
+    foreach pin $pins {
+      lassign [centre [[$pin getInst] getBBox]] x y
+      lappend xs $x
+      lappend ys $y
+      $pin disconnect
+    }
+    set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+    set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+    for {set stage 1} {$stage <= $::env(CTS_LATE_BUFFERS)} {incr stage} {
+      set buffer [odb::dbInst_create $block $late_master clkbuf_late_${late_index}_$stage]
+      set output [odb::dbNet_create $block clknet_late_${late_index}_$stage]
+      $output setSigType CLOCK
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $output
+      $buffer setLocation [expr {$x - $stage * [$late_master getWidth]}] $y
+      $buffer setPlacementStatus PLACED
+      set net $output
+    }
+    foreach pin $pins {
+      $pin connect $net
+    }
+    utl::info FLW 857 "cts: [llength $pins] registers on $net_name clocked later over $::env(CTS_LATE_BUFFERS) buffers"
+    incr late_index
+  }
+  estimate_parasitics -placement
+}
+
 # HARDENED BLOCK CLOCKS
 # Each block gets a buffer beside its clock pin, fed from the ungated net of its
 # clock that brings the block's own flops, with the insertion delay from its

@@ -93,7 +93,8 @@ Known weaknesses:
   clocked through paths that part at the root, and the derates on them cost about 50 ps; one bit
   of the table writer's `target` drives about 1,030 loads of the word select. On global routes
   of the placed top of f1a4c71 the worst was -65.0 ps with the bank select fixed beside the
-  table (trial 6, not routed), and the routed trial 5 is recorded in
+  table (trial 6, not routed) and -27.2 ps with the `read_data` registers clocked later as
+  well (trial 7, not routed); the routed trial 5 is recorded in
   `runs/ct_top_clock_columns.rst`.
 * Four data pins over 160 ps on the routed trial top (worst the `scan_out[15]` port at 178.1 ps,
   driven over 120 um of wire).

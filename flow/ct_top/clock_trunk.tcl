@@ -1,3 +1,4 @@
+source $::env(FLOW_DIR)/scripts/column_balance.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set trunk_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
@@ -73,17 +74,10 @@ proc channel_of {x channels} {
   return -1
 }
 
+# A clock buffer centred on X Y (ct_clock_buffer places by its corner).
 proc place_buffer {master name input x y} {
-  set block [ord::get_db_block]
-  set buffer [odb::dbInst_create $block $master $name]
-  set net [odb::dbNet_create $block [string map {clkbuf_ clknet_} $name]]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $input
-  [$buffer findITerm Y] connect $net
-  $buffer setLocation [expr {round($x - [$master getWidth] / 2.0)}] \
+  ct_clock_buffer $master $name $input [expr {round($x - [$master getWidth] / 2.0)}] \
     [expr {round($y - [$master getHeight] / 2.0)}]
-  $buffer setPlacementStatus PLACED
-  return $net
 }
 
 proc box_centre {points} {

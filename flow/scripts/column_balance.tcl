@@ -11,6 +11,20 @@
 # number of buffers added; a level without columns gets none. The caller
 # estimates the parasitics again. Given an aim, it levels to that one.
 
+# A clock buffer named NAME (its output net named with clknet_ for clkbuf_)
+# driven from INPUT and placed at X Y; returns the output net.
+proc ct_clock_buffer {master name input x y} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block $master $name]
+  set output [odb::dbNet_create $block [string map {clkbuf_ clknet_} $name]]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $output
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $output
+}
+
 proc ct_flops_below {net} {
   set pins {}
   foreach iterm [$net getITerms] {
@@ -99,16 +113,9 @@ proc ct_balance_columns {stage {aim ""}} {
       incr index
     }
     for {set stage_buffer 1} {$stage_buffer <= $count} {incr stage_buffer} {
-      set name [$inst getName]_balance_$index
+      set net [ct_clock_buffer $master [$inst getName]_balance_$index $net \
+        [expr {$x - $stage_buffer * [$master getWidth]}] $y]
       incr index
-      set buffer [odb::dbInst_create $block $master $name]
-      set output [odb::dbNet_create $block [string map {clkbuf_ clknet_} $name]]
-      $output setSigType CLOCK
-      [$buffer findITerm A] connect $net
-      [$buffer findITerm Y] connect $output
-      $buffer setLocation [expr {$x - $stage_buffer * [$master getWidth]}] $y
-      $buffer setPlacementStatus PLACED
-      set net $output
       incr added
     }
     $input connect $net

@@ -208,14 +208,8 @@ if {[info exists ::env(CTS_LATE_REGISTERS)] && [llength $::env(CTS_LATE_REGISTER
     set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
     set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
     for {set stage 1} {$stage <= $::env(CTS_LATE_BUFFERS)} {incr stage} {
-      set buffer [odb::dbInst_create $block $late_master clkbuf_late_${late_index}_$stage]
-      set output [odb::dbNet_create $block clknet_late_${late_index}_$stage]
-      $output setSigType CLOCK
-      [$buffer findITerm A] connect $net
-      [$buffer findITerm Y] connect $output
-      $buffer setLocation [expr {$x - $stage * [$late_master getWidth]}] $y
-      $buffer setPlacementStatus PLACED
-      set net $output
+      set net [ct_clock_buffer $late_master clkbuf_late_${late_index}_$stage $net \
+        [expr {$x - $stage * [$late_master getWidth]}] $y]
     }
     foreach pin $pins {
       $pin connect $net

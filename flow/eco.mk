@@ -50,17 +50,26 @@ eco_margins = ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARG
   ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_MAX_BUFFER_PERCENT=$(ECO_MAX_BUFFER_PERCENT) \
   ECO_MAX_TRANSITION=$(ECO_MAX_TRANSITION_PS)
 
+# The top's round: drivers over the aim are resized before repair_design buffers
+# the rest, its clock nets are routed again from their guides (flow/scripts/eco.tcl,
+# CLOCK WIRES), and hold is repaired to 5 ps over the 10 ps of uncertainty. A
+# repair-only probe on the closed top of cd8a0ea with the ECO slice's views
+# found 992 endpoints under a 12 ps margin, and stopped at the 2% buffer
+# ceiling (RSZ-0060, 861 buffers); at 5 ps it found 17 and added 11 buffers.
+eco_level_ct_slice =
+eco_level_ct_top = ECO_RESIZE_FIRST=1 ECO_REROUTE_CLOCKS=1 ECO_HOLD_MARGIN=5
+
 # A static pattern, so that make names a missing base file.
 $(foreach level,$(check_levels),$(ECO_DIR)/$(level)/eco.done): $(ECO_DIR)/%/eco.done: $$(call stamps,$$*)/finish.done \
     flow/scripts/eco.tcl constraints/$$*.sdc constraints/$$*_eco.sdc scripts/check_eco_moves.tcl $$(eco_$$*_inputs)
 	$(call eco_orfs,$*) run RUN_SCRIPT=$(FLOW_DIR)/scripts/eco.tcl RUN_LOG_NAME_STEM=eco_round1 \
 	  ECO_START=$(call results,$*)/6_final.odb ECO_OUTPUT=eco_round1 \
 	  'ECO_SPEF=slow $(call results,$*)/6_final.spef fast $(call results,$*)/6_final.spef' \
-	  $(eco_margins)
+	  $(eco_margins) $(eco_level_$*)
 	$(call eco_orfs,$*) run RUN_SCRIPT=$(FLOW_DIR)/scripts/eco.tcl RUN_LOG_NAME_STEM=eco_round2 \
 	  ECO_START=$(call eco_results,$*)/eco_round1.odb ECO_OUTPUT=6_1_fill ECO_SKIP_IF_MET=1 \
 	  'ECO_SPEF=slow $(call eco_results,$*)/eco_round1.spef fast $(call eco_results,$*)/eco_round1.spef' \
-	  $(eco_margins)
+	  $(eco_margins) $(eco_level_$*)
 	cp $(call eco_results,$*)/6_1_fill.sdc $(call eco_results,$*)/6_final.sdc
 	$(call eco_orfs,$*) do-6_report do-gds
 	cd $(REPO_DIR) && CHECK_BASE_ODB=$(call results,$*)/6_final.odb CHECK_ODB=$(call eco_results,$*)/6_final.odb \

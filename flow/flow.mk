@@ -163,9 +163,16 @@ CLOSE_MAX_TRANSITION := 160
 # -62.0 to +11.5 ps (82 cells resized, 20 slew drivers made stronger) before
 # routing. Each round writes its start unchanged when every limit is met.
 CLOSE_SIZE_ONLY := 1
+# The clock nets are routed again from their guides (ECO_REROUTE_CLOCKS in
+# flow/scripts/eco.tcl, CLOCK WIRES): with their routed wires kept, the round on
+# the routed top of cd8a0ea stopped at 600 violations between clock wires and
+# the rails; the same round with them rerouted ended clean (4,238, 117, 52, 1,
+# 1 and 0 violations; runs/ct_top_closure.rst).
+CLOSE_REROUTE_CLOCKS := 1
 close_margins = ECO_SIZE_ONLY=$(CLOSE_SIZE_ONLY) ECO_SLEW_MARGIN=$(CLOSE_SLEW_MARGIN) ECO_SETUP_MARGIN=$(CLOSE_SETUP_MARGIN) \
   ECO_HOLD_MARGIN=$(CLOSE_HOLD_MARGIN) ECO_MAX_BUFFER_PERCENT=$(CLOSE_MAX_BUFFER_PERCENT) \
-  ECO_MAX_WIRE_LENGTH=$(CLOSE_MAX_WIRE_LENGTH) ECO_MAX_TRANSITION=$(CLOSE_MAX_TRANSITION)
+  ECO_MAX_WIRE_LENGTH=$(CLOSE_MAX_WIRE_LENGTH) ECO_MAX_TRANSITION=$(CLOSE_MAX_TRANSITION) \
+  ECO_REROUTE_CLOCKS=$(CLOSE_REROUTE_CLOCKS)
 
 # The top is timed on the routed slice's views, as at sign-off.
 ct_slice_close_views =

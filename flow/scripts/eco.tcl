@@ -237,7 +237,12 @@ proc upsize_slew_drivers {block pins aim} {
 # The pins over the aim are read on the database as routed, before the
 # fillers are removed and incremental routing starts.
 set slew_aim [expr {$::env(ECO_MAX_TRANSITION) * (100 - $::env(ECO_SLEW_MARGIN)) / 100.0}]
-if {$size_only} {
+# With ECO_RESIZE_FIRST set, a buffering round resizes those drivers first, so
+# that repair_design buffers only the nets that no stronger driver brings to the
+# aim: on the top of make signoff of 28d4a17, with the revision's constraints,
+# resizing alone left 92 of 356 pins over 120 ps (drivers with no stronger form).
+set resize_first [expr {[info exists ::env(ECO_RESIZE_FIRST)] && $::env(ECO_RESIZE_FIRST)}]
+if {$size_only || $resize_first} {
   set slew_pins [slew_violators $slew_aim]
   puts "eco: [llength $slew_pins] pins over the aim"
 }
@@ -254,6 +259,9 @@ log_cmd global_route -start_incremental
 if {$size_only} {
   upsize_slew_drivers $block $slew_pins $slew_aim
 } else {
+  if {$resize_first} {
+    upsize_slew_drivers $block $slew_pins $slew_aim
+  }
   set wire_length {}
   if {[info exists ::env(ECO_MAX_WIRE_LENGTH)] && $::env(ECO_MAX_WIRE_LENGTH) ne ""} {
     set wire_length [list -max_wire_length $::env(ECO_MAX_WIRE_LENGTH)]
@@ -375,6 +383,33 @@ foreach name [lsort -unique $changed] {
   incr rerouted
 }
 puts "eco: wires removed from $rerouted changed nets"
+
+# CLOCK WIRES
+# On the routed top of make signoff of cd8a0ea the closure round's routing
+# stopped at 600 violations for 60 iterations, every one between a clock net's
+# kept wire and a supply rail on M1 or M2 at a clock pin (each of those nets
+# held by dont_touch during the routing); the same top's own routing of those
+# nets from their guides had ended clean. With ECO_REROUTE_CLOCKS set, the
+# clock nets lose their dont_touch before routing and their wires, and are
+# routed again from their guides with their non-default rules. The clock tree's
+# cells, places and sinks stay as they are. The same round on that top with
+# its 1,082 clock nets rerouted ended clean after six iterations (4,238, 117,
+# 52, 1, 1 and 0 violations).
+set reroute_clocks [expr {[info exists ::env(ECO_REROUTE_CLOCKS)] && $::env(ECO_REROUTE_CLOCKS)}]
+if {$reroute_clocks} {
+  foreach object $frozen {
+    $object setDoNotTouch 0
+  }
+  set frozen {}
+  set clock_wires 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr clock_wires
+    }
+  }
+  puts "eco: wires removed from $clock_wires clock nets"
+}
 
 # ROUTING
 log_cmd global_route -end_incremental \

@@ -165,8 +165,8 @@ CLOSE_MAX_TRANSITION := 160
 CLOSE_SIZE_ONLY := 1
 # The clock nets are routed again from their guides (ECO_REROUTE_CLOCKS in
 # flow/scripts/eco.tcl, CLOCK WIRES): with their routed wires kept, the round on
-# the routed top of cd8a0ea stopped at 600 violations between clock wires and
-# the rails; the same round with them rerouted ended clean (4,238, 117, 52, 1,
+# the routed top of cd8a0ea stopped at 600 violations, 592 of them on clock
+# nets; the same round with them rerouted ended clean (4,238, 117, 52, 1,
 # 1 and 0 violations; runs/ct_top_closure.rst).
 CLOSE_REROUTE_CLOCKS := 1
 close_margins = ECO_SIZE_ONLY=$(CLOSE_SIZE_ONLY) ECO_SLEW_MARGIN=$(CLOSE_SLEW_MARGIN) ECO_SETUP_MARGIN=$(CLOSE_SETUP_MARGIN) \

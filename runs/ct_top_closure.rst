@@ -189,3 +189,41 @@ reports. With ``GRT_LEGALIZED_ROUNDS = 3`` the wrapper legalizes and routes the 
 times them on those routes and repairs again until setup holds: on the same trial round 1 read
 -23.0 ps, round 2 +29.9 ps, and the stage ended at +29.9 ps. This came after the start of the
 make signoff run of cd8a0ea, which therefore has the -23.0 ps ending.
+
+Clock wires routed again (commit ea0d1b2)
+-----------------------------------------
+
+*The stuck routing.* In the closure round taken on in the build folder of make signoff of
+cd8a0ea (``runs/ct_signoff_cd8a0ea.rst``), the third detailed routing reached 600 violations in its
+fourth iteration and stayed there for the remaining 62 of its 65: 597 metal spacings and 3
+shorts (231 on M1, 362 on M2, 4 on M3, 3 on M6). 592 of the 600 involve a
+clock net, and 524 are between a net and VDD or VSS, at clock pins all over the die (the
+result FIFO's entry clocks near x = 112 to 122 um, ``clknet_south_clk``, the delay line's stage
+clocks, the north columns); the other eight are on data nets, two of them the scan enable's. The round had kept every clock net's routed wire and held
+the clock nets by dont_touch through routing; the top's own detailed routing, which routed the
+same nets from their guides, had ended at 0. The changed data nets themselves reached the router
+without wires (the round's log: ``wires removed from 0 changed nets``), and the router's own
+pin access and guides were those of the base routing (356,787 guides against 356,800).
+
+*The change.* With ``ECO_REROUTE_CLOCKS`` set, the round clears the clock nets' dont_touch after
+legalization and removes their wires, so that they are routed again from their guides with their
+non-default rules; the clock tree's cells, places and sinks do not change. The top's closure
+sets it (``CLOSE_REROUTE_CLOCKS``, ``flow/flow.mk``), as do the top's ECO rounds.
+
+*Trial.* The round of ea0d1b2 (size-only, the closure's margins) on a copy of that run's routed
+and filled top (``5_3_fillcell.odb``, before any closure), six threads beside other work, 89
+minutes in all:
+
+======================  ===================================================================
+step                    result
+======================  ===================================================================
+repair (estimated)      setup -16.3 to +11.7 ps at SS, hold +2.9 to +5.7 ps at FF, no slew
+                        pin, as in the round of cd8a0ea
+clock wires             removed from 1,082 clock nets
+detailed routing        DRT-1231 once on the scan enable's net (``net14220``, routed again);
+                        then 4,238, 117, 52, 1, 1 and 0 violations
+flow extraction         setup -0.8 ps at SS (flow constraints, with the 55 ps margin into the
+                        slices), hold +4.7 ps at FF, no transition or capacitance violation
+======================  ===================================================================
+
+Not judged by the sign-off command, and not part of a ``make signoff`` run.

@@ -386,9 +386,9 @@ puts "eco: wires removed from $rerouted changed nets"
 
 # CLOCK WIRES
 # On the routed top of make signoff of cd8a0ea the closure round's routing
-# stopped at 600 violations for 60 iterations, every one between a clock net's
-# kept wire and a supply rail on M1 or M2 at a clock pin (each of those nets
-# held by dont_touch during the routing); the same top's own routing of those
+# stopped at 600 violations for 62 iterations, 592 of them on clock nets, most
+# between a kept clock wire and a supply rail on M1 or M2 at a clock pin (the
+# clock nets held by dont_touch during the routing); the same top's own routing of those
 # nets from their guides had ended clean. With ECO_REROUTE_CLOCKS set, the
 # clock nets lose their dont_touch before routing and their wires, and are
 # routed again from their guides with their non-default rules. The clock tree's

@@ -342,6 +342,14 @@ Runs
      - 0 (global route)
      - 0 (detailed route)
      - not read
+   * - top of ``make signoff`` of 9724ae8 before closure (``ct_signoff_9724ae8.rst``), flow extraction with the sign-off constraints, not a sign-off run
+     - 5_3_fillcell (routed, filled)
+     - +4.3
+     - 0
+     - +24.8 (SS), +1.0 (FF)
+     - 0 (global route)
+     - 0 (detailed route)
+     - not read
 
 The first routed slice took nine detailed-routing iterations (14,666 violations after the first, 0
 after the ninth), about 90 minutes on eight threads beside other runs. Its sign-off run

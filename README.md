@@ -64,6 +64,19 @@ Since that run:
   sign-off command's slack, electrical and clocks items **passed** (`--only`, not a full run):
   setup +1.456 ps at SS, hold +6.158 ps at FF, no pin over 160 ps, clock-pin slew 48.5 ps,
   port skew 22.0 ps. None of this has run inside a clean `make signoff` yet.
+* `make -j3 signoff SIGNOFF_ECO=0` ran again from a clean clone of 9724ae8 (with the
+  legalized global-route rounds of 22258eb; `runs/ct_signoff_9724ae8.rst`) and was **stopped by
+  hand after 197 minutes** in the top's closure round, whose detailed routing repeated the stuck
+  pattern above (826, 615, 611 violations). The slice passed again (SIGNOFF PASS, 28 passed).
+  The routed top before closure read, on the flow's extraction with the sign-off constraints,
+  setup **+4.3 ps** at SS, hold +1.0 ps at FF, and one pin over 160 ps
+  (`u_registers/_2742_/A2`, 162.4 ps), which started the closure round. Not a sign-off.
+* The stuck routing was read (`runs/ct_top_closure.rst`, *Clock wires routed again*): 592 of the
+  600 violations are on clock nets whose routed wires the round kept, most against the rails on
+  M1 and M2. The top's closure and ECO rounds now route the clock nets again from their guides
+  (ea0d1b2); on a copy of the routed top of cd8a0ea that round went 4,238, 117, 52, 1, 1 and 0
+  violations and read setup -0.8 ps at SS (flow constraints, with the 55 ps margin into the
+  slices) and hold +4.7 ps at FF. It has not yet run inside `make signoff`.
 * `make signoff` now also builds the hold and transition ECO of both levels from the base's
   routed databases, runs the sign-off command on `ct_slice_eco.toml` and `ct_top_eco.toml` and
   the ECO's own checks (`SIGNOFF_ECO=0` leaves them out). The ECO's first round repairs on the
@@ -112,9 +125,10 @@ Known weaknesses:
   in make signoff of 28d4a17. A read launched in the south strip and captured in the north one
   is clocked through paths that part at the root, and the derates on them cost about 50 ps; one
   bit of the table writer's `target` drives about 1,030 loads of the word select. On the routed
-  top of cd8a0ea the same path read -16.3 ps by the flow's extraction; neither the
-  global-route change of 22258eb nor the closure rounds have yet been shown to close it in a
-  `make signoff` run (`runs/ct_top_closure.rst`, `runs/ct_signoff_cd8a0ea.rst`).
+  top of cd8a0ea the same path read -16.3 ps by the flow's extraction, and with the global-route
+  change of 22258eb the routed top of 9724ae8 read +4.3 ps (worst now into the response FIFO);
+  the sign-off command has not judged either (`runs/ct_top_closure.rst`,
+  `runs/ct_signoff_cd8a0ea.rst`, `runs/ct_signoff_9724ae8.rst`).
 * Flat timing reads the paths into a slice 40.7 to 50.4 ps worse than the top's timing on the
   slices' views (one setup value a pin, at a sharp transition, without the derates inside the
   slice). The flow's 55 ps margin on those paths is set from that one run's gap; flat timing
@@ -123,10 +137,10 @@ Known weaknesses:
   OpenROAD times a net that a repair adds with no wire (EST-0027); hold repair still adds
   buffers that way. Resizing cannot mend a pin whose driver has no stronger form, or is a
   slice's output. The round of cd8a0ea stopped on the router's DRT-1231 (the retry did not
-  read its wording; fixed since), so the stage has not yet run to its end inside
-  `make signoff`; taken on in the same build folder, its routing left 600 spacing violations
-  beside the result FIFO's entry clock nets, whose cause is not yet read. Each round's detailed
-  routing takes some 45 minutes.
+  read its wording; fixed since), and the round of 9724ae8 was stopped when its routing stuck
+  on the kept clock wires (fixed since by routing them again), so the stage has not yet run to
+  its end inside `make signoff`. Each round's detailed routing takes 45 to 90 minutes, since the
+  router passes over the whole die in every iteration.
 * Seven data pins over 160 ps on the routed top of make signoff of 28d4a17 (worst the
   `scan_out[14]` port at 193.1 ps, driven over 146 um of wire). On the routed top of cd8a0ea,
   with the port wires split at global routing, the flow's extraction reads none; the sign-off

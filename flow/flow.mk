@@ -144,7 +144,12 @@ $(BUILD_DIR)/%/stamps/$(VARIANT)/route.done: $$(@D)/grt.done
 # were left by the global-route repair on estimated wires.
 close_levels := ct_top
 CLOSE_SLEW_MARGIN := 10
-CLOSE_SETUP_MARGIN := 10
+# The routed round reads 10 to 13 ps under its estimate: on the routed top of
+# cd8a0ea the round estimated +11.7 ps and read +1.5 ps routed with the clock
+# wires kept, -0.8 ps with them routed again (-0.844 ps at sign-off). At 25 ps
+# the repair estimated +25.1 ps on the routed top of 9724ae8 with 26 cells
+# resized (12 at 10 ps, +12.3 ps).
+CLOSE_SETUP_MARGIN := 25
 CLOSE_HOLD_MARGIN := 5
 CLOSE_MAX_BUFFER_PERCENT := 1
 # Wires are not split. On the routed top of make signoff of 28d4a17 a split at

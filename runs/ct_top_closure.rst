@@ -227,3 +227,28 @@ flow extraction         setup -0.8 ps at SS (flow constraints, with the 55 ps ma
 ======================  ===================================================================
 
 Not judged by the sign-off command, and not part of a ``make signoff`` run.
+
+*Sign-off subset on the trial.* The trial's database was finished (final report and GDS, ORFS
+``do-finish do-gds``) in that build folder, and ``signoff run signoff/ct_top.toml -j 6 --only
+slack,electrical,clocks,routing`` gave SIGNOFF FAIL with three of the four passing; the other
+items were not run, and this is not part of a ``make signoff`` run:
+
+===========  ===================================================================================
+item         result
+===========  ===================================================================================
+slack        **fail**, 35 of 36: setup -0.844 ps at SS in func, one of 19,372 endpoints
+             (``u_registers/address[0]`` to ``u_response_fifo/g_entry[1].value[9]``; +1.456 ps
+             on the same top with the clock wires kept); hold +5.245 ps at FF, +15.5 ps at TT,
+             +32.9 ps at SS
+electrical   pass, 13 of 13: no pin over 160 ps, no capacitance violation
+clocks       pass, 16 of 16: clock-pin slew 47.1 ps, port skew 22.0 ps
+routing      pass, 6 of 6 (the command's note: nets with a non-default rule were held to the
+             LEF's spacing, not to that rule's)
+===========  ===================================================================================
+
+So the rerouted clocks route clean and keep the clock check, and the flow's extraction reads
+the sign-off slack (-0.8 against -0.844 ps), but the round's setup estimate was 12.5 ps above
+the routed result. The closure's setup margin is therefore 25 ps (9a04196): on the routed top of
+make signoff of 9724ae8 the size-only repair then estimated +25.1 ps with 26 cells resized,
+against +12.3 ps with 12 at the old 10 ps (repair only, not routed). The second round, which
+repairs on the first round's own extraction, stays as the fallback.

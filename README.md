@@ -76,7 +76,11 @@ Since that run:
   M1 and M2. The top's closure and ECO rounds now route the clock nets again from their guides
   (ea0d1b2); on a copy of the routed top of cd8a0ea that round went 4,238, 117, 52, 1, 1 and 0
   violations and read setup -0.8 ps at SS (flow constraints, with the 55 ps margin into the
-  slices) and hold +4.7 ps at FF. It has not yet run inside `make signoff`.
+  slices) and hold +4.7 ps at FF. On that trial's finished database the sign-off command's
+  routing, electrical and clocks items passed (`--only`, clock-pin slew 47.1 ps, port skew
+  22.0 ps) and slack failed by 0.844 ps on one endpoint (hold +5.245 ps at FF), 12.5 ps under
+  the round's estimate; the closure now repairs setup to 25 ps (9a04196). None of this has run
+  inside `make signoff` yet.
 * `make signoff` now also builds the hold and transition ECO of both levels from the base's
   routed databases, runs the sign-off command on `ct_slice_eco.toml` and `ct_top_eco.toml` and
   the ECO's own checks (`SIGNOFF_ECO=0` leaves them out). The ECO's first round repairs on the

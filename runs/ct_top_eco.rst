@@ -1,0 +1,65 @@
+Hold and transition ECO of the top: probe rounds
+================================================
+
+The top's ECO round (``flow/eco.mk``, ``flow/scripts/eco.tcl``) has not yet run inside
+``make signoff``. These probes ran it on copies, with the revision's constraints
+(``constraints/ct_top_eco.sdc``: 10 ps of hold uncertainty, 120 ps data transition) and the ECO
+slice views of the slice round of f1a4c71 (``ct_slice_eco.rst``), since no newer ECO slice has
+been built. They are not sign-off runs, and their figures are the flow's own extraction.
+
+Repair only (not routed)
+------------------------
+
+On the closed top of the build folder of make signoff of cd8a0ea (closure round with the clock
+wires kept, 600 routing violations left; ``ct_top_closure.rst``), ``eco.tcl`` up to its
+legalization, four threads:
+
+====================================  =================================================
+setting                               result
+====================================  =================================================
+start                                 setup +1.5 ps at SS, hold +0.8 ps at FF, 362 pins
+                                      over 120 ps (1,539 over the 108 ps aim)
+slew drivers resized first            85 pins still over the limit (drivers with no
+(``ECO_RESIZE_FIRST``)                stronger form, slice outputs)
+hold margin 12 ps                     992 endpoints under the margin; the repair stopped
+                                      at the 2% buffer ceiling (RSZ-0060, 861 buffers)
+hold margin 5 ps                      17 endpoints, 11 hold buffers; setup +11.4 ps,
+                                      hold +5.3 ps at FF, 28 pins over 120 ps estimated;
+                                      148 cells added, 394 resized
+====================================  =================================================
+
+The top's rounds therefore repair hold to 5 ps over the uncertainty (``eco_level_ct_top`` in
+``flow/eco.mk``). Most of the 28 pins left by the estimate are on nets that slice 0's outputs
+drive to a buffer that the repair placed down the wire; the driver's net keeps the extracted
+parasitics of the whole wire in the estimate. A split of those nets' wires at 40 um added 12
+buffers and left the same 28 by the estimate, so it is not used.
+
+Round 1, routed
+---------------
+
+On the closure trial's routed top with the clock nets routed again (``ct_top_closure.rst``,
+*Clock wires routed again*; setup -0.844 ps at sign-off with the base constraints), the round of
+ea0d1b2 with the top's settings (slew drivers resized first, hold margin 5 ps, clock nets routed
+again), eight threads beside other work, 70 minutes:
+
+======================  ===================================================================
+step                    result
+======================  ===================================================================
+start (revision's       setup -0.8 ps at SS, hold -0.0 ps at FF, 360 pins over 120 ps
+constraints)
+repair                  1,522 pins over the aim; resizing left 86 over the limit;
+                        repair_design added 135 buffers on 98 nets; setup repair resized 14
+                        cells; hold repair added 12 buffers; estimated setup +10.7 ps, hold
+                        +5.2 ps at FF, 28 pins over 120 ps
+routing                 892 changed nets and 1,082 clock nets rerouted; 8,659, 292, 126
+                        and 0 violations
+extraction, func        setup **-6.6 ps** at SS (TNS -15.0 ps, ``u_table_writer/read_data[1]``),
+                        hold +2.3 ps at FF, **10 pins over 120 ps** (worst
+                        ``u_registers/_2767_/A1`` at 136.2 ps)
+changed cells           547 (147 added, 400 resized, 0 moved), 1.68% of 32,620
+                        (``scripts/check_eco_moves.tcl``: ECO MOVES PASS)
+======================  ===================================================================
+
+So one round does not close the revision at the top: setup and ten slew pins are left for the
+second round, which repairs on the first round's own extraction. The second round has not been
+run on this probe.

@@ -30,8 +30,8 @@ hold margin 5 ps                      17 endpoints, 11 hold buffers; setup +11.4
 
 The top's rounds therefore repair hold to 5 ps over the uncertainty (``eco_level_ct_top`` in
 ``flow/eco.mk``). Most of the 28 pins left by the estimate are on nets that slice 0's outputs
-drive to a buffer that the repair placed down the wire; the driver's net keeps the extracted
-parasitics of the whole wire in the estimate. A split of those nets' wires at 40 um added 12
+drive to a buffer that the repair placed down the wire. That the estimate keeps the whole
+extracted wire on the driver's part of such a net is a guess, not read from the timer. A split of those nets' wires at 40 um added 12
 buffers and left the same 28 by the estimate, so it is not used.
 
 Round 1, routed

@@ -217,7 +217,8 @@ README names under Status.
   slice, built by ``make eco-ct_slice`` from the slice of make signoff of f1a4c71 (the same
   netlist and DEF as that of 28d4a17, byte for byte), gave SIGNOFF PASS on its configuration (setup +10.5 ps, hold
   +11.7 ps at fast with 10 ps of uncertainty, no pin over 120 ps, 2.81% of the cells changed);
-  the top's ECO round has not run.
+  the top's ECO round has run only as a probe on a copy, where one round left setup -6.6 ps
+  and ten pins over 120 ps for its second round (``runs/ct_top_eco.rst``).
 
 Since that run the top's flow has a closure round on its routed database and a setup margin on
 the paths into the slices (``runs/ct_top_closure.rst``). A make signoff of cd8a0ea, which also
@@ -226,5 +227,10 @@ the top's sign-off run (``runs/ct_signoff_cd8a0ea.rst``); by the flow's own extr
 top had setup -16.3 ps (the same table read) and no pin over 160 ps, which the sign-off command
 has not judged. After its closure round (taken on in the same build folder, not a clean run)
 the sign-off command's slack, electrical and clocks items passed on the closed top (setup
-+1.456 ps, hold +6.158 ps), but that round's routing left 600 spacing violations. The items
-above are those of make signoff of 28d4a17 until ``make signoff`` runs to its end again.
++1.456 ps, hold +6.158 ps), but that round's routing left 600 spacing violations, 592 of them
+on the clock nets whose wires it kept. A make signoff of 9724ae8 (``runs/ct_signoff_9724ae8.rst``)
+was stopped when its closure round's routing stuck the same way; its routed top read setup
++4.3 ps and one pin at 162.4 ps before closure. The closure and ECO rounds at the top now route
+the clock nets again from their guides, which routed clean on a copy (sign-off routing and clocks
+passed there, setup -0.844 ps; the setup margin of the round is now 25 ps). The items above are
+those of make signoff of 28d4a17 until ``make signoff`` runs to its end again.

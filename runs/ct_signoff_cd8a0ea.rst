@@ -87,15 +87,16 @@ a clean run, and its figures below are the closure round's, not a sign-off.
 In the last of them the round's repair was the same as above. Its routing stopped with DRT-1231
 on ``net14220`` (the scan enable of ``u_result_fifo/g_entry[2].value[14]``), whose wires the round
 removed, then on the net of ``u_dispatch/_0183_``, likewise, and the third routing ran to the end
-(about 80 minutes for the three) but **left 600 violations**: 597 metal spacing and 3 shorts on
-M1 and M2 between the supply rails and the result FIFO's entry clock nets (``clknet_0_...entry_clk``
-around x 112 to 121 um, y 18 to 26 um), unchanged over the last 60 iterations. The round did not
+(about 80 minutes for the three) but **left 600 violations**: 597 metal spacing and 3 shorts,
+592 of them on clock nets and most against the supply rails on M1 and M2 (the first ones
+reported are the result FIFO's entry clock nets, ``clknet_0_...entry_clk``, around x 112 to
+121 um, y 18 to 26 um), unchanged over the last 62 iterations. The round did not
 check the count and went on to fill and extraction, which read setup +1.5 ps at SS, hold +5.6 ps
 at FF and no pin over the limit (flow constraints, margin into the slices included). A round now
-fails when its routing leaves any violation (1f3922e; it reads 600 on that report). Why the
-router could not clear those spacings next to the clock nets (the round holds clock nets with
-dont_touch while it repairs, and cells it resized were legalized beside the result FIFO's clock
-gates) is not yet read.
+fails when its routing leaves any violation (1f3922e; it reads 600 on that report). The report
+was read in full later (``ct_top_closure.rst``, *Clock wires routed again*): the violations sit
+at clock pins all over the die on the clock nets whose routed wires the round kept, and the
+round with those nets routed again from their guides routed clean.
 
 Sign-off subset on the closed top
 ---------------------------------

@@ -59,8 +59,8 @@ Since that run:
   current DRT-1231 wording and bracket-escaped instance names (9c79f85, 9f7917d, 3b2d574), which
   had stopped the closure round of that run. Taken on in the same build folder with those
   fixes, that round read setup +1.5 ps, hold +5.6 ps at FF and no slew pin by its own
-  extraction, but its detailed routing left 600 spacing violations beside the result FIFO's
-  entry clock nets; a round now fails on any routing violation (1f3922e). On that closed top the
+  extraction, but its detailed routing left 600 violations, 592 of them on clock nets (read
+  below); a round now fails on any routing violation (1f3922e). On that closed top the
   sign-off command's slack, electrical and clocks items **passed** (`--only`, not a full run):
   setup +1.456 ps at SS, hold +6.158 ps at FF, no pin over 160 ps, clock-pin slew 48.5 ps,
   port skew 22.0 ps. None of this has run inside a clean `make signoff` yet.

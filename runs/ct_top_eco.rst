@@ -61,5 +61,35 @@ changed cells           547 (147 added, 400 resized, 0 moved), 1.68% of 32,620
 ======================  ===================================================================
 
 So one round does not close the revision at the top: setup and ten slew pins are left for the
-second round, which repairs on the first round's own extraction. The second round has not been
-run on this probe.
+second round, which repairs on the first round's own extraction.
+
+Round 2, routed
+---------------
+
+The second round on round 1's database and extraction, same settings, eight threads beside other
+work, 63 minutes:
+
+======================  ===================================================================
+step                    result
+======================  ===================================================================
+repair                  11 slew violations, 8 buffers on 11 nets; 8 setup endpoints
+                        repaired; estimated setup +10.8 ps, hold +5.2 ps at FF, no pin over
+                        120 ps
+routing                 126 changed nets and 1,082 clock nets rerouted; 4,772, 112, 44 and
+                        0 violations
+extraction, func        setup **-18.8 ps** at SS (TNS -26.2 ps, again
+                        ``u_table_writer/read_data[1]``), hold +4.0 ps at FF, no pin over
+                        120 ps
+changed cells           589 (157 added, 432 resized, 0 moved), 1.81% of 32,620 (ECO MOVES
+                        PASS)
+======================  ===================================================================
+
+The slews closed, but setup on the table read moved from -6.6 ps to +10.8 ps by the estimate
+and then to -18.8 ps once routed. The table read is the path whose launch and capture clocks
+part at the root (``ct_top_closure.rst``), so it follows the clock wires, which each round
+routes again; that this is what moved it is likely but was not read from the paths. Routing the
+clock nets again in the first round only, or only those with violations, is not yet tried. A
+trial that kept the clock wires and only cleared their dont_touch (on the closure's start, the
+routed top of cd8a0ea) ended its first routing's first iteration at 607 violations and stopped
+on DRT-1231 twice, as the round with kept wires had; it was stopped before its routing ended, so
+it decides nothing.

@@ -217,8 +217,8 @@ README names under Status.
   slice, built by ``make eco-ct_slice`` from the slice of make signoff of f1a4c71 (the same
   netlist and DEF as that of 28d4a17, byte for byte), gave SIGNOFF PASS on its configuration (setup +10.5 ps, hold
   +11.7 ps at fast with 10 ps of uncertainty, no pin over 120 ps, 2.81% of the cells changed);
-  the top's ECO round has run only as a probe on a copy, where one round left setup -6.6 ps
-  and ten pins over 120 ps for its second round (``runs/ct_top_eco.rst``).
+  the top's ECO rounds have run only as a probe on a copy, where the second round closed the
+  slews but left setup -18.8 ps on the table read (``runs/ct_top_eco.rst``).
 
 Since that run the top's flow has a closure round on its routed database and a setup margin on
 the paths into the slices (``runs/ct_top_closure.rst``). A make signoff of cd8a0ea, which also

@@ -85,11 +85,41 @@ changed cells           589 (157 added, 432 resized, 0 moved), 1.81% of 32,620 (
 ======================  ===================================================================
 
 The slews closed, but setup on the table read moved from -6.6 ps to +10.8 ps by the estimate
-and then to -18.8 ps once routed. The table read is the path whose launch and capture clocks
-part at the root (``ct_top_closure.rst``), so it follows the clock wires, which each round
-routes again; that this is what moved it is likely but was not read from the paths. Routing the
-clock nets again in the first round only, or only those with violations, is not yet tried. A
-trial that kept the clock wires and only cleared their dont_touch (on the closure's start, the
+and then to -18.8 ps once routed.
+
+Why the second round read worse
+-------------------------------
+
+The worst path into ``u_table_writer/read_data[1]`` was reported in full (clock path expanded,
+slow corner, flow extraction, sign-off constraints of ``func``) on the databases of both rounds,
+in one OpenROAD session each with two threads. The clock paths of launch and capture are the same
+to within 0.6 ps in both rounds (launch 519.1 and 519.7 ps, capture 1,452.3 and 1,452.2 ps), so
+routing the clock nets again did not move this path (the guess that this record gave before the
+paths were read). The data path differs in one place: the round's slew repair made
+``wire18296`` (31 loads, 35.8 fF) a BUFx24 and ``repair_design`` put a new buffer,
+``load_slew18398`` (BUFx12, 22 loads, 29.0 fF routed), in series on it. That stage adds 35.4 ps
+and the next one gains 16.0 ps, so the arrival moved from 1,440.7 to 1,452.8 ps.
+
+Excerpt (fanout, cap fF, slew ps, delay ps, time ps), round 1 then round 2::
+
+  31   35.8   42.6   33.0  799.2 v wire18296/Y (BUFx12f_ASAP7_75t_R)
+  22   17.1   27.6   83.7  883.0 v u_backend_table/place11997/Y (BUFx12f_ASAP7_75t_L)
+
+  10    8.7   15.8   32.2  799.4 v wire18296/Y (BUFx24_ASAP7_75t_L)
+  22   29.0   35.2   35.4  834.8 v load_slew18398/Y (BUFx12_ASAP7_75t_L)
+  22   17.1   26.4   67.7  902.5 v u_backend_table/place11997/Y (BUFx12f_ASAP7_75t_L)
+
+The round's log points at why its estimate missed: ``repair_design`` and ``repair_timing`` both
+warn EST-0027 (no estimated parasitics, wire load models used). The round times the nets of the
+start database on their extraction, but a net that a repair makes has no parasitics, so it is
+timed with pin loads alone and no wire. After the slew repair (drivers resized, then
+``repair_design``) the estimate read -25.3 ps; ``repair_timing`` then resized 18 cells (15 of
+them to a lower threshold voltage) and estimated +10.8 ps. The estimated delay of the path
+through ``load_slew18398`` was not reported, so that its new net's missing wire accounts for
+the whole difference is inferred, not measured. Timing the new nets with an estimated wire, or
+keeping the slew buffers off nets with little setup slack, is not yet tried.
+
+A trial that kept the clock wires and only cleared their dont_touch (on the closure's start, the
 routed top of cd8a0ea) ended its first routing's first iteration at 607 violations and stopped
 on DRT-1231 twice, as the round with kept wires had; it was stopped before its routing ended, so
 it decides nothing.

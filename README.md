@@ -157,9 +157,10 @@ Known weaknesses:
   changes 2.81% of its cells against the 3% allowed. The top's round has run only as a probe on
   a copy (`runs/ct_top_eco.rst`): both rounds routed clean; the first left setup -6.6 ps and
   ten pins over 120 ps by the flow's extraction, the second closed the slews but read setup
-  -18.8 ps on the table read (estimated +10.8 ps), with 1.81% of the cells changed. Each round
-  routes the clock nets again, which the table read follows. The ECO has not yet run inside
-  `make signoff`.
+  -18.8 ps on the table read (estimated +10.8 ps), with 1.81% of the cells changed. The paths
+  of both rounds show the clock arrivals unchanged to 0.6 ps; the loss is a slew buffer that
+  the second round put on the path, whose new net the round timed with no wire (EST-0027). The
+  ECO has not yet run inside `make signoff`.
 * The sign-off configuration cannot tighten a limit that the included locked limits set, so the
   ECO revision's 10 ps and 120 ps stand in its SDCs, which sign-off judges; `make
   check-eco-limits` fails if an ECO SDC loosens either.

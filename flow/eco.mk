@@ -57,16 +57,26 @@ eco_margins = ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARG
 # found 992 endpoints under a 12 ps margin, and stopped at the 2% buffer
 # ceiling (RSZ-0060, 861 buffers); at 5 ps it found 17 and added 11 buffers.
 eco_level_ct_slice =
-eco_level_ct_top = ECO_RESIZE_FIRST=1 ECO_REROUTE_CLOCKS=1 ECO_HOLD_MARGIN=5
+# Setup is repaired to 25 ps, as in the base closure: with the placement
+# estimate below, the stage behind the slew buffer of the table read still read
+# 51.6 ps where it routed at 67.7 ps; a repair-only probe at 25 ps estimated
+# +26.5 ps with 47 cells resized and 4 buffers (+10.1 ps, 10 and 1 at 10 ps).
+eco_level_ct_top = ECO_RESIZE_FIRST=1 ECO_REROUTE_CLOCKS=1 ECO_HOLD_MARGIN=5 ECO_SETUP_MARGIN=25
+# The top's rounds time the nets that their repairs change on a placement
+# estimate (flow/scripts/eco_estimated.tcl); the slice's rounds, signed off
+# without it, time them with no wire.
+eco_script_ct_slice = eco.tcl
+eco_script_ct_top = eco_estimated.tcl
 
 # A static pattern, so that make names a missing base file.
 $(foreach level,$(check_levels),$(ECO_DIR)/$(level)/eco.done): $(ECO_DIR)/%/eco.done: $$(call stamps,$$*)/finish.done \
-    flow/scripts/eco.tcl constraints/$$*.sdc constraints/$$*_eco.sdc scripts/check_eco_moves.tcl $$(eco_$$*_inputs)
-	$(call eco_orfs,$*) run RUN_SCRIPT=$(FLOW_DIR)/scripts/eco.tcl RUN_LOG_NAME_STEM=eco_round1 \
+    flow/scripts/eco.tcl flow/scripts/$$(eco_script_$$*) constraints/$$*.sdc constraints/$$*_eco.sdc \
+    scripts/check_eco_moves.tcl $$(eco_$$*_inputs)
+	$(call eco_orfs,$*) run RUN_SCRIPT=$(FLOW_DIR)/scripts/$(eco_script_$*) RUN_LOG_NAME_STEM=eco_round1 \
 	  ECO_START=$(call results,$*)/6_final.odb ECO_OUTPUT=eco_round1 \
 	  'ECO_SPEF=slow $(call results,$*)/6_final.spef fast $(call results,$*)/6_final.spef' \
 	  $(eco_margins) $(eco_level_$*)
-	$(call eco_orfs,$*) run RUN_SCRIPT=$(FLOW_DIR)/scripts/eco.tcl RUN_LOG_NAME_STEM=eco_round2 \
+	$(call eco_orfs,$*) run RUN_SCRIPT=$(FLOW_DIR)/scripts/$(eco_script_$*) RUN_LOG_NAME_STEM=eco_round2 \
 	  ECO_START=$(call eco_results,$*)/eco_round1.odb ECO_OUTPUT=6_1_fill ECO_SKIP_IF_MET=1 \
 	  'ECO_SPEF=slow $(call eco_results,$*)/eco_round1.spef fast $(call eco_results,$*)/eco_round1.spef' \
 	  $(eco_margins) $(eco_level_$*)

@@ -119,6 +119,34 @@ through ``load_slew18398`` was not reported, so that its new net's missing wire 
 the whole difference is inferred, not measured. Timing the new nets with an estimated wire, or
 keeping the slew buffers off nets with little setup slack, is not yet tried.
 
+Placement estimate for the changed nets
+---------------------------------------
+
+The second round's repair was run again on round 1's database, repair only (no routing), with
+the resizer's parasitics source set to placement before the database is read
+(``est::set_parasitics_src placement``), three threads beside make signoff. The nets of the start
+database keep their extraction (start setup -6.6 ps as before; the nets of three resized slew
+drivers kept their extracted loads, 12.47, 26.78 and 16.47 fF); a net that a repair makes or
+changes is estimated from its placement, and EST-0027 is gone.
+
+====================================  ===================  ==================  ==================
+figure                                no source (as run)   placement, 10 ps    placement, 25 ps
+====================================  ===================  ==================  ==================
+setup after the slew repair           -25.3 ps             -19.6 ps            -19.6 ps
+``load_slew18398`` net (routed 29.0)  15.8 fF              26.7 fF             not read
+stage behind it (routed 67.7)         26.4 ps              51.6 ps             not read
+setup after setup repair              +10.8 ps             +10.1 ps            +26.5 ps
+setup repair                          18 resized           10 resized,         47 resized,
+                                                           1 buffer            4 buffers
+====================================  ===================  ==================  ==================
+
+With the placement estimate the repair sees the table read and repairs it; the stage behind the
+new buffer still reads 16 ps under its routed delay. Two other trials gave nothing to keep: wire
+loads from half-perimeter lengths on the new nets (``set_load``) moved the estimate only by the
+cap (+10.8 to +1.1 ps; no resistance), and holding the 87 nets on paths under 45 ps out of
+``repair_design`` left four pins over the aim. flow/eco.mk now runs the top's rounds through
+``flow/scripts/eco_estimated.tcl`` with a setup margin of 25 ps; neither has been routed.
+
 A trial that kept the clock wires and only cleared their dont_touch (on the closure's start, the
 routed top of cd8a0ea) ended its first routing's first iteration at 607 violations and stopped
 on DRT-1231 twice, as the round with kept wires had; it was stopped before its routing ended, so

@@ -160,6 +160,8 @@ Known weaknesses:
   -18.8 ps on the table read (estimated +10.8 ps), with 1.81% of the cells changed. The paths
   of both rounds show the clock arrivals unchanged to 0.6 ps; the loss is a slew buffer that
   the second round put on the path, whose new net the round timed with no wire (EST-0027). The
+  top's rounds now time the nets that they change on a placement estimate and repair setup to
+  25 ps; a repair-only probe saw the table read with it, but no round has been routed so. The
   ECO has not yet run inside `make signoff`.
 * The sign-off configuration cannot tighten a limit that the included locked limits set, so the
   ECO revision's 10 ps and 120 ps stand in its SDCs, which sign-off judges; `make

@@ -61,7 +61,9 @@ eco_level_ct_slice =
 # estimate below, the stage behind the slew buffer of the table read still read
 # 51.6 ps where it routed at 67.7 ps; a repair-only probe at 25 ps estimated
 # +26.5 ps with 47 cells resized and 4 buffers (+10.1 ps, 10 and 1 at 10 ps).
-eco_level_ct_top = ECO_RESIZE_FIRST=1 ECO_REROUTE_CLOCKS=1 ECO_HOLD_MARGIN=5 ECO_SETUP_MARGIN=25
+# Its setup repair swaps no pins, as in the base closure (flow/scripts/eco.tcl,
+# PIN SWAPS).
+eco_level_ct_top = ECO_RESIZE_FIRST=1 ECO_REROUTE_CLOCKS=1 ECO_HOLD_MARGIN=5 ECO_SETUP_MARGIN=25 ECO_SKIP_PIN_SWAP=1
 # The top's rounds time the nets that their repairs change on a placement
 # estimate (flow/scripts/eco_estimated.tcl); the slice's rounds, signed off
 # without it, time them with no wire.

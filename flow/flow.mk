@@ -174,10 +174,15 @@ CLOSE_SIZE_ONLY := 1
 # nets; the same round with them rerouted ended clean (4,238, 117, 52, 1,
 # 1 and 0 violations; runs/ct_top_closure.rst).
 CLOSE_REROUTE_CLOCKS := 1
+# Setup repair swaps no pins (ECO_SKIP_PIN_SWAP in flow/scripts/eco.tcl, PIN
+# SWAPS): in make signoff of c86e4c4 both closure rounds routed under their
+# estimates (+25.1 ps estimated, -4.4 ps routed; +25.0 and -3.7 ps), and the
+# first round's worst endpoint had two of its swapped pins on its path.
+CLOSE_SKIP_PIN_SWAP := 1
 close_margins = ECO_SIZE_ONLY=$(CLOSE_SIZE_ONLY) ECO_SLEW_MARGIN=$(CLOSE_SLEW_MARGIN) ECO_SETUP_MARGIN=$(CLOSE_SETUP_MARGIN) \
   ECO_HOLD_MARGIN=$(CLOSE_HOLD_MARGIN) ECO_MAX_BUFFER_PERCENT=$(CLOSE_MAX_BUFFER_PERCENT) \
   ECO_MAX_WIRE_LENGTH=$(CLOSE_MAX_WIRE_LENGTH) ECO_MAX_TRANSITION=$(CLOSE_MAX_TRANSITION) \
-  ECO_REROUTE_CLOCKS=$(CLOSE_REROUTE_CLOCKS)
+  ECO_REROUTE_CLOCKS=$(CLOSE_REROUTE_CLOCKS) ECO_SKIP_PIN_SWAP=$(CLOSE_SKIP_PIN_SWAP)
 
 # The top is timed on the routed slice's views, as at sign-off.
 ct_slice_close_views =

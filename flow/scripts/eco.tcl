@@ -316,6 +316,21 @@ set setup_moves {}
 if {$size_only} {
   set setup_moves {-skip_buffering -skip_buffer_removal}
 }
+# PIN SWAPS
+# The round's estimate counts a pin swap as a gain that the routed wires do not
+# give. On the routed top of make signoff of c86e4c4 the closure's first round
+# swapped the pins of nine cells, two of them on the table read into
+# u_table_writer/read_data[11] (u_backend_table/_3799_ from A2 to A1,
+# u_table_writer/_2223_ from B to D): the estimate put that endpoint at
+# +31.0 ps or better after the repair, and routed the two gates read 3.4 and
+# 5.2 ps slower than before the swap and the endpoint -4.4 ps, the round's worst
+# (runs/ct_signoff_c86e4c4.rst). The second round's first move swapped
+# _3799_ back, for 12.5 ps by its estimate; routed, the endpoint gained 0.7 ps.
+# With ECO_SKIP_PIN_SWAP set, setup repair swaps no pins; the first round's
+# repair on that top then resized 27 cells instead of 15 and estimated +25.4 ps.
+if {[info exists ::env(ECO_SKIP_PIN_SWAP)] && $::env(ECO_SKIP_PIN_SWAP)} {
+  lappend setup_moves -skip_pin_swap
+}
 log_cmd repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_gate_cloning {*}$setup_moves -verbose
 log_cmd repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) \
   -max_buffer_percent $::env(ECO_MAX_BUFFER_PERCENT) -verbose

@@ -203,34 +203,24 @@ because the SDC bounds their paths at ten core periods (9.43 ns) instead of one.
 Open items
 ----------
 
-These are the sign-off pending items of the make signoff run of 28d4a17, the revision that the
-README names under Status.
+These are the sign-off pending items of the make signoff run of c86e4c4
+(``runs/ct_signoff_c86e4c4.rst``), the revision that the README names under Status.
 
-* Top setup: -28.65 ps at slow on 22 of 19,372 endpoints, the table reads into the table
-  writer's read data. Hold passes (+5.3 ps at fast).
-* Top data slew: 7 pins over 160 ps at slow, worst the ``scan_out[14]`` port at 193.1 ps (driven
-  over 146 um of wire); ``scan_out[13]``, ``scan_out[7]`` and ``ring_out[27]`` are ports too.
-* Flat timing: setup -47.7 ps at slow in ``func``, on the paths into slice 0 (the slices' views
-  read those paths 40.7 to 50.4 ps better than flat timing). Hold passes at fast (+5.5 ps), and
-  across a slice boundary the worst hold is +24.8 ps.
+* Top setup: -3.66 ps at slow in ``func`` on 1 of 19,372 endpoints, the table read into the
+  table writer's ``read_data[11]``. Hold passes (+6.128 ps at fast). No data pin is over 160 ps,
+  and clocks, IR drop, drc, lvs and routing pass.
+* Flat timing: setup -3.7 ps at slow in ``func`` on the same endpoint, inside the top; across the
+  slice boundaries setup is +33.5 ps and hold +56.3 ps. The other corners and modes pass (hold
+  +7.0 ps at fast in ``func``).
 * The ECO revision has not yet been built to sign-off by ``make signoff`` at either level. Its
   slice, built by ``make eco-ct_slice`` from the slice of make signoff of f1a4c71 (the same
-  netlist and DEF as that of 28d4a17, byte for byte), gave SIGNOFF PASS on its configuration (setup +10.5 ps, hold
-  +11.7 ps at fast with 10 ps of uncertainty, no pin over 120 ps, 2.81% of the cells changed);
-  the top's ECO rounds have run only as a probe on a copy, where the second round closed the
-  slews but left setup -18.8 ps on the table read (``runs/ct_top_eco.rst``).
+  netlist and DEF as that of 28d4a17 and c86e4c4, byte for byte), gave SIGNOFF PASS on its
+  configuration (setup +10.5 ps, hold +11.7 ps at fast with 10 ps of uncertainty, no pin over
+  120 ps, 2.81% of the cells changed); the top's ECO rounds have run only as probes on a copy,
+  where the second round closed the slews but left setup -18.8 ps on the table read
+  (``runs/ct_top_eco.rst``).
 
-Since that run the top's flow has a closure round on its routed database and a setup margin on
-the paths into the slices (``runs/ct_top_closure.rst``). A make signoff of cd8a0ea, which also
-splits the wires to output ports at global routing, stopped in the top's closure stage before
-the top's sign-off run (``runs/ct_signoff_cd8a0ea.rst``); by the flow's own extraction its routed
-top had setup -16.3 ps (the same table read) and no pin over 160 ps, which the sign-off command
-has not judged. After its closure round (taken on in the same build folder, not a clean run)
-the sign-off command's slack, electrical and clocks items passed on the closed top (setup
-+1.456 ps, hold +6.158 ps), but that round's routing left 600 spacing violations, 592 of them
-on the clock nets whose wires it kept. A make signoff of 9724ae8 (``runs/ct_signoff_9724ae8.rst``)
-was stopped when its closure round's routing stuck the same way; its routed top read setup
-+4.3 ps and one pin at 162.4 ps before closure. The closure and ECO rounds at the top now route
-the clock nets again from their guides, which routed clean on a copy (sign-off routing and clocks
-passed there, setup -0.844 ps; the setup margin of the round is now 25 ps). The items above are
-those of make signoff of 28d4a17 until ``make signoff`` runs to its end again.
+The top's closure rounds of that run routed clean (the clock nets are routed again from their
+guides) but read about 29 ps under their estimates; the cells whose pins the first round had
+swapped were slower routed. The closure and the top's ECO rounds now swap no pins; that has not
+yet run inside ``make signoff``, and the items above stand until it does.

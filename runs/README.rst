@@ -350,6 +350,22 @@ Runs
      - 0 (global route)
      - 0 (detailed route)
      - not read
+   * - slice of ``make signoff`` of c86e4c4 (``ct_signoff_c86e4c4.rst``), sign-off run
+     - 6_final, GDS
+     - +2.8
+     - 0
+     - +16.9 (SS), +9.4 (FF)
+     - 0 (global route)
+     - 0 (sign-off drc and routing)
+     - 2,725.6
+   * - top of ``make signoff`` of c86e4c4 (``ct_signoff_c86e4c4.rst``), sign-off run
+     - 6_final, GDS
+     - -3.66
+     - -3.66
+     - +34.2 (SS), +6.128 (FF)
+     - 0 (global route)
+     - 0 (sign-off drc and routing)
+     - 4,789.7
 
 The first routed slice took nine detailed-routing iterations (14,666 violations after the first, 0
 after the ninth), about 90 minutes on eight threads beside other runs. Its sign-off run
@@ -360,8 +376,8 @@ data slew and gate-level simulation, which stand in ``signoff/pending``.
 Overflow is the global placer's final density overflow. There is no routing yet, so the
 DRC count is that of ``check_placement``.
 
-Pictures: ``ct_top_28d4a17.png`` shows the routed top of ``make signoff`` of 28d4a17 (the flow's
-final picture), ``ct_top_trial5.png`` the routed top of trial 5 (``ct_top_clock_columns.rst``),
+Pictures: ``ct_top_c86e4c4.png`` shows the top of ``make signoff`` of c86e4c4 and
+``ct_top_28d4a17.png`` that of 28d4a17 (the flow's final pictures), ``ct_top_trial5.png`` the routed top of trial 5 (``ct_top_clock_columns.rst``),
 ``ct_top_base.png`` and ``ct_slice_base.png`` the levels of ``make signoff`` of
 f1a4c71, ``ct_top_signoff_build.png`` and ``ct_slice_signoff_build.png`` those of the first
 ``make signoff``, ``ct_top_routed.png`` and ``ct_slice_routed.png`` the earlier routed levels; ``ct_slice_place.png`` and ``ct_top_place.png`` show the placed levels at ``PENDING``

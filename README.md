@@ -6,7 +6,7 @@ connection among the 4,096 ways or allocates it, and returns the backend that th
 pinned to from a two-bank Maglev table at the top (`ct_top`). Firmware loads the table and
 clears overflowed sets through a 36-bit register ring. The target is ASAP7 at 1.06 GHz.
 
-![routed top](runs/ct_top_28d4a17.png)
+![routed top](runs/ct_top_c86e4c4.png)
 
 ## Status
 
@@ -18,24 +18,28 @@ the links' ready for timing. Later commits changed only assertion support in the
 same netlists at both levels (`runs/ct_reset_check_cleanup.rst`). **Nothing is signed off at
 the top.**
 
-`make -j3 signoff` last ran as one uninterrupted command from a clean clone of 28d4a17 with an
-empty `HOME` and build folder (`runs/ct_signoff_28d4a17.rst`, 165 minutes). The figures below
-come from that run unless the table names another.
+`make -j3 signoff SIGNOFF_ECO=0` last ran as one uninterrupted command from a clean clone of
+c86e4c4 with an empty `HOME` and build folder (`runs/ct_signoff_c86e4c4.rst`, 233 minutes). The
+figures below come from that run unless the table names another.
 
-* **Slice: SIGNOFF PASS**, 28 passed, in the run itself.
-* **Top: SIGNOFF OPEN (not signed off)**, 27 passed. Open: setup -28.65 ps at SS on 22
-  endpoints (the table reads into the table writer's `read_data`), and 7 data pins over 160 ps
-  (the scan-out ports `scan_out[14]` at 193.1 ps and `scan_out[13]` at 181.3 ps, driven over
-  146 to 152 um of wire, and five more up to 178.0 ps), each then under a row in
-  `signoff/pending`.
-  The rebuilt clock tree passed the clock check (clock-pin slew 48.6 ps at TT, port skew
-  18.7 ps), IR drop passed (1.98%), and the levels item passed on the slice's run.
-* Own checks: all pass except flat timing at slow/func (setup -47.7 ps on `issue_install` into
-  slice 0's `compare_key`): the slices' views read the paths into a slice 40.7 to 50.4 ps better
-  than flat timing does.
-* The ECO revision was not part of that run.
+* **Slice: SIGNOFF PASS**, 28 passed, in the run itself (byte for byte the slice of 28d4a17).
+* **Top: SIGNOFF FAIL (not signed off)**, 28 passed, failed: slack. Setup **-3.66 ps** at SS in
+  `func` on one of 19,372 endpoints (`u_table_writer/target[12]` to `read_data[11]`); hold
+  +6.128 ps at FF; no pin over 160 ps; clocks, IR drop (1.98%), drc, lvs and routing pass. The
+  item stands under a row in `signoff/pending`.
+* Own checks: all pass except flat timing at slow/func, which fails on the same endpoint
+  (-3.7 ps); across the slice boundaries setup is +33.5 ps and hold +56.3 ps.
+* Cause read from the paths: both closure rounds routed about 29 ps under their estimates
+  (+25.1 to -4.4 ps, +25.0 to -3.7 ps), and the two cells on that path whose pins the first round
+  swapped were slower routed, where the estimate had counted the swaps as gains. The closure and
+  the top's ECO rounds now swap no pins (134ba6e); that closure has not yet run inside `make
+  signoff`.
+* The ECO revision was not part of that run (`SIGNOFF_ECO=0`).
 
-Since that run:
+Earlier runs, oldest first: `make -j3 signoff` of 28d4a17 ran uninterrupted
+(`runs/ct_signoff_28d4a17.rst`, 165 minutes; slice SIGNOFF PASS, top open on setup -28.65 ps
+and 7 pins over 160 ps, flat timing -47.7 ps into slice 0), and the following notes record
+what came after it.
 
 * `make -j3 signoff SIGNOFF_ECO=0` ran from a clean clone of cd8a0ea with an empty `HOME` and
   build folder (`runs/ct_signoff_cd8a0ea.rst`) and **stopped after 131 minutes in the top's
@@ -94,21 +98,21 @@ Since that run:
 |---|---|---|---|
 | core clock, slice | 0.943 ns | WNS +2.8 ps at SS | slice sign-off, make signoff of 28d4a17 |
 | hold, slice | no miss at SS and FF | +16.9 ps at SS, +9.4 ps at FF | same |
-| core clock, top | 0.943 ns | WNS -28.65 ps at SS (22 of 19,372 endpoints) | top sign-off, same run |
-| hold, top | no miss at SS and FF | +5.3 ps at FF, +18.7 ps at SS (`scan_in[16]` into the result FIFO) | same |
-| flat timing | no miss, every corner and mode | setup -47.7 ps slow/func (across a slice boundary: `issue_install` into slice 0), hold +5.5 ps fast/func; across a slice boundary hold +24.8 ps; shift passes | `make check-flat-timing`, same run |
+| core clock, top | 0.943 ns | WNS -3.66 ps at SS (1 of 19,372 endpoints) | top sign-off, make signoff of c86e4c4 |
+| hold, top | no miss at SS and FF | +6.128 ps at FF, +34.2 ps at SS | top sign-off, make signoff of c86e4c4 |
+| flat timing | no miss, every corner and mode | setup -3.7 ps slow/func (inside the top: `read_data[11]`), hold +7.0 ps fast/func; across a slice boundary setup +33.5 ps, hold +56.3 ps; shift passes | `make check-flat-timing`, make signoff of c86e4c4 |
 | sustained lookups | at least 990 per 1,000 cycles | 995 | bench `test=workload` in the sign-off runs |
 | issue stall, burst of 16 new flows to one slice | measured | 10 cycles | bench `test=follow` (`FIGURE burst_issue_stall_cycles`) |
 | pending entries reached | equal to the depth (8) | 8 held, 7 live | bench `test=follow`; `tb/pending_depth.py` at L and L+1 |
 | slice utilization | 54% | 54.15% routed (2,780.6 um2 of cells and taps, 5,617.9 um2 of SRAMs, 15,510.7 um2 core) | `make check-utilization`, same run |
 | slice outline | at most 18,463 um2 | 91.692 x 173.88 um, 15,943 um2 | slice sign-off (goals), same run |
 | top outline | 1.3:1, channels at most 12 um, at most 136,642 um2 | 412.128 x 316.44 um (1.3024:1), channels 11.664 um | `make check-outline`, same run |
-| hold buffers | under 8% (slice), 10% (top) | 3.16% (slice), 3.65% (top) | `make check-hold-buffers`, same run |
+| hold buffers | under 8% (slice), 10% (top) | 3.16% (slice), 3.03% (top) | `make check-hold-buffers`, make signoff of c86e4c4 |
 | SLVT share | at most 25% | 0% at both levels | `make check-slvt`, same run |
-| clock-pin slew | 60 ps | slice 21.4 ps at TT; top 48.6 ps at TT; own check at slow 50.8 ps (slice), 53.5 ps (top) | sign-off runs, `make check-clock-slew` |
-| port skew | within the clock check's bound | slice 27.5 ps, top 18.7 ps (bound 47.2 ps) | sign-off runs |
-| data slew | 160 ps | slice: no pin over; top: 7 pins at SS, worst `scan_out[14]` 193.1 ps | sign-off runs |
-| static IR drop | 0.5% (slice), 2.5% (top) | slice 0.178%; top 1.58% VDD, 1.98% VSS | sign-off runs |
+| clock-pin slew | 60 ps | slice 21.4 ps at TT (28d4a17); top 47.2 ps (c86e4c4); own check at slow 50.8 ps (slice), 58.9 ps (top, c86e4c4) | sign-off runs, `make check-clock-slew` |
+| port skew | within the clock check's bound | slice 27.5 ps (28d4a17), top 21.9 ps (c86e4c4); both pass | sign-off runs |
+| data slew | 160 ps | no pin over at either level (top: c86e4c4) | sign-off runs |
+| static IR drop | 0.5% (slice), 2.5% (top) | slice 0.178% (28d4a17); top 1.98% (c86e4c4) | sign-off runs |
 | DRC, LVS, routing, equivalence, gate-level simulation | see the limits | pass at both levels | sign-off runs |
 | crossings | every crossing listed | pass at both levels | sign-off runs |
 | mutants | 26 of 30, 14 of 20 | slice 29 of 30, 19 of 20; top 28 of 30, 20 of 20 | sign-off runs |
@@ -116,7 +120,7 @@ Since that run:
 | four-state reset simulation | no control output unknown | pass at both levels, three seeds each | `make four-state`, same run |
 | scan shift | every chain returns its pattern | pass on the routed netlists | `make scan-shift`, same run |
 | placed cells | about 112,000, corrected to the measured count | slice 17,958, top 33,012 of its own; 104,844 in all | sign-off runs |
-| power | measured | slice 28.34 mW; top 153.0 mW with the slices | sign-off runs (workload, TT) |
+| power | measured | slice 28.34 mW; top 152.97 mW with the slices (c86e4c4) | sign-off runs (workload, TT) |
 | Murphi models | no error, under five minutes | 825,304 (messages), 785,001 (install), 1,286,602 (pipeline) and 13,438 (stream) states, no error; 5 min 2 s at a load of 18 on 15 cores | `make model` |
 
 The planned cell counts (24,000 a slice, 112,000 in all) were set before the pending depth came
@@ -125,30 +129,31 @@ from need. At eight entries the routed slice holds 17,958 cells and the whole de
 
 Known weaknesses:
 
-* Setup at the top: the table reads into the table writer's `read_data` miss by up to 28.65 ps
-  in make signoff of 28d4a17. A read launched in the south strip and captured in the north one
-  is clocked through paths that part at the root, and the derates on them cost about 50 ps; one
-  bit of the table writer's `target` drives about 1,030 loads of the word select. On the routed
-  top of cd8a0ea the same path read -16.3 ps by the flow's extraction, and with the global-route
-  change of 22258eb the routed top of 9724ae8 read +4.3 ps (worst now into the response FIFO);
-  the sign-off command has not judged either (`runs/ct_top_closure.rst`,
-  `runs/ct_signoff_cd8a0ea.rst`, `runs/ct_signoff_9724ae8.rst`).
+* Setup at the top: the table read into the table writer's `read_data[11]` misses by 3.66 ps
+  in make signoff of c86e4c4 (28.65 ps on 22 endpoints in 28d4a17). A read launched in the south
+  strip and captured in the north one is clocked through paths that part at the root, and the
+  derates on them cost about 50 ps; one bit of the table writer's `target` drives about 1,030
+  loads of the word select. The closure rounds' estimates of pin swaps were about 29 ps
+  optimistic on that run (`runs/ct_signoff_c86e4c4.rst`); the rounds now swap no pins, which
+  has been estimated, not yet signed off.
 * Flat timing reads the paths into a slice 40.7 to 50.4 ps worse than the top's timing on the
   slices' views (one setup value a pin, at a sharp transition, without the derates inside the
-  slice). The flow's 55 ps margin on those paths is set from that one run's gap; flat timing
-  remains the judge.
+  slice; make signoff of 28d4a17). The flow's 55 ps margin on those paths is set from that one
+  run's gap; in make signoff of c86e4c4 flat timing read +33.5 ps across the slice boundaries.
+  Flat timing remains the judge.
 * The closure rounds on the routed database now only resize cells for setup and slew, since
   OpenROAD times a net that a repair adds with no wire (EST-0027); hold repair still adds
   buffers that way. Resizing cannot mend a pin whose driver has no stronger form, or is a
   slice's output. The round of cd8a0ea stopped on the router's DRT-1231 (the retry did not
   read its wording; fixed since), and the round of 9724ae8 was stopped when its routing stuck
-  on the kept clock wires (fixed since by routing them again), so the stage has not yet run to
-  its end inside `make signoff`. Each round's detailed routing takes 45 to 90 minutes, since the
-  router passes over the whole die in every iteration.
-* Seven data pins over 160 ps on the routed top of make signoff of 28d4a17 (worst the
-  `scan_out[14]` port at 193.1 ps, driven over 146 um of wire). On the routed top of cd8a0ea,
-  with the port wires split at global routing, the flow's extraction reads none; the sign-off
-  command has not judged that top.
+  on the kept clock wires (fixed since by routing them again). In make signoff of c86e4c4 both
+  rounds routed clean and ran to their end, but read about 29 ps under their estimates. Each
+  round's detailed routing takes 20 to 90 minutes, since the router passes over the whole die
+  in every iteration.
+* Data slew at the top: seven pins over 160 ps in make signoff of 28d4a17 (worst the
+  `scan_out[14]` port at 193.1 ps); with the port wires split at global routing, none in make
+  signoff of c86e4c4 (sign-off electrical passed). The top's own clock-slew check read 58.9 ps
+  at slow against its 60 ps limit there (`clkbuf_sram_39912/A`).
 * The columns are levelled on placement parasitics; on global routes their means spread over
   about 30 ps. Levelling them again inside the global-route stage stopped its timing repair
   (EST-0104) and is not done.

@@ -222,5 +222,6 @@ These are the sign-off pending items of the make signoff run of c86e4c4
 
 The top's closure rounds of that run routed clean (the clock nets are routed again from their
 guides) but read about 29 ps under their estimates; the cells whose pins the first round had
-swapped were slower routed. The closure and the top's ECO rounds now swap no pins; that has not
-yet run inside ``make signoff``, and the items above stand until it does.
+swapped were slower routed. The closure and the top's ECO rounds now swap no pins; on a trial
+copy of that routed top this closure read setup +21.4 ps and hold +5.7 ps by the flow's
+extraction. It has not yet run inside ``make signoff``, and the items above stand until it does.

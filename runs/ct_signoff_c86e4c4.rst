@@ -90,8 +90,30 @@ same 15 resizes and 9 swaps and estimated the same +25.1 ps. Without pin swaps
 and estimated +25.4 ps.
 
 Commit 134ba6e makes the closure and the top's ECO rounds swap no pins (``ECO_SKIP_PIN_SWAP``).
-A routed trial of that closure on this run's routed top was started beside the end of the run;
-its result is under *Closure without pin swaps* below when it has one.
+
+Closure without pin swaps
+-------------------------
+
+The closure of 134ba6e was run as a trial on this run's routed top (``5_3_fillcell``, the same
+start as round 1 above), outside ``make``: ``flow/scripts/eco.tcl`` of 134ba6e under ORFS
+``make run`` with the closure's settings and ``ECO_SKIP_PIN_SWAP=1``, eight threads, a folder
+of its own, 61 minutes beside the end of the run and a CI dry run.
+
+================  ===================================================================
+step              result
+================  ===================================================================
+repair            11 slew drivers resized; 27 cells resized for setup (12 up, 15 to a
+                  lower threshold voltage), no pin swapped; 1 hold buffer
+estimate          setup +25.4 ps, hold +6.4 ps at FF, no pin over 160 ps
+routing           1,082 clock nets rerouted; 4,216, 106, 56, 11, 11 and 0 violations;
+                  no DRT-1231
+routed, flow      setup **+21.4 ps** at SS, hold +5.7 ps at FF, no pin over 160 ps
+extraction
+round 2           every limit met at its start, database written unchanged
+================  ===================================================================
+
+So without pin swaps the routed round read 4.0 ps under its estimate, where the rounds with
+them read 29.5 and 28.7 ps under. This is a trial on a copy, not a ``make signoff`` run.
 
 Top sign-off run
 ----------------

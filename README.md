@@ -32,8 +32,10 @@ figures below come from that run unless the table names another.
 * Cause read from the paths: both closure rounds routed about 29 ps under their estimates
   (+25.1 to -4.4 ps, +25.0 to -3.7 ps), and the two cells on that path whose pins the first round
   swapped were slower routed, where the estimate had counted the swaps as gains. The closure and
-  the top's ECO rounds now swap no pins (134ba6e); that closure has not yet run inside `make
-  signoff`.
+  the top's ECO rounds now swap no pins (134ba6e). As a trial on a copy of that run's routed
+  top, that closure routed clean and read setup **+21.4 ps** at SS (estimated +25.4 ps), hold
+  +5.7 ps at FF and no pin over 160 ps by the flow's extraction; it has not yet run inside
+  `make signoff`.
 * The ECO revision was not part of that run (`SIGNOFF_ECO=0`).
 
 Earlier runs, oldest first: `make -j3 signoff` of 28d4a17 ran uninterrupted
@@ -135,7 +137,7 @@ Known weaknesses:
   derates on them cost about 50 ps; one bit of the table writer's `target` drives about 1,030
   loads of the word select. The closure rounds' estimates of pin swaps were about 29 ps
   optimistic on that run (`runs/ct_signoff_c86e4c4.rst`); the rounds now swap no pins, which
-  has been estimated, not yet signed off.
+  read +21.4 ps on a trial copy and is not yet signed off.
 * Flat timing reads the paths into a slice 40.7 to 50.4 ps worse than the top's timing on the
   slices' views (one setup value a pin, at a sharp transition, without the derates inside the
   slice; make signoff of 28d4a17). The flow's 55 ps margin on those paths is set from that one

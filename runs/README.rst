@@ -366,6 +366,14 @@ Runs
      - 0 (global route)
      - 0 (sign-off drc and routing)
      - 4,789.7
+   * - top of c86e4c4 closed again without pin swaps, trial on a copy (``ct_signoff_c86e4c4.rst``), sign-off slack, electrical, clocks and routing only
+     - 6_final
+     - +21.444
+     - 0
+     - +34.2 (SS), +5.92 (FF)
+     - 0 (global route)
+     - 0 (sign-off routing); drc not run
+     - not read
 
 The first routed slice took nine detailed-routing iterations (14,666 violations after the first, 0
 after the ninth), about 90 minutes on eight threads beside other runs. Its sign-off run

@@ -113,7 +113,27 @@ round 2           every limit met at its start, database written unchanged
 ================  ===================================================================
 
 So without pin swaps the routed round read 4.0 ps under its estimate, where the rounds with
-them read 29.5 and 28.7 ps under. This is a trial on a copy, not a ``make signoff`` run.
+them read 29.5 and 28.7 ps under.
+
+The trial's database was then finished in this run's build folder (ORFS ``do-finish do-gds``
+with it as ``5_route.odb``, which replaced that folder's finished top of this run) and judged by
+``signoff run signoff/ct_top.toml -j 6 --only slack,electrical,clocks,routing --out
+build/signoff/noswap_subset`` from the clone of c86e4c4 (the sign-off configuration is the same
+at 134ba6e):
+
+===========  =====================================================================
+item         result
+===========  =====================================================================
+slack        PASS: setup **+21.444 ps** at SS in ``func`` (+156.8 ps TT, +214.1 ps
+             FF), ``shift`` +185.5 ps at SS; hold +5.92 ps at FF, +17.9 ps at TT,
+             +34.2 ps at SS
+electrical   PASS
+clocks       PASS: clock-pin slew 47.2 ps, port skew 21.9 ps, clock skew 82.9 ps
+routing      PASS: 0 router violations
+===========  =====================================================================
+
+SIGNOFF PARTIAL (4 passed, the rest not run). This is a trial on a copy and a subset of the
+items, not a ``make signoff`` run; the full run of 134ba6e or later decides.
 
 Top sign-off run
 ----------------

@@ -34,8 +34,10 @@ figures below come from that run unless the table names another.
   swapped were slower routed, where the estimate had counted the swaps as gains. The closure and
   the top's ECO rounds now swap no pins (134ba6e). As a trial on a copy of that run's routed
   top, that closure routed clean and read setup **+21.4 ps** at SS (estimated +25.4 ps), hold
-  +5.7 ps at FF and no pin over 160 ps by the flow's extraction; it has not yet run inside
-  `make signoff`.
+  +5.7 ps at FF and no pin over 160 ps by the flow's extraction. On that trial's finished top
+  the sign-off command's slack, electrical, clocks and routing items **passed** (`--only`:
+  setup +21.444 ps at SS, hold +5.92 ps at FF, clock-pin slew 47.2 ps, 0 router violations).
+  It has not yet run inside `make signoff`.
 * The ECO revision was not part of that run (`SIGNOFF_ECO=0`).
 
 Earlier runs, oldest first: `make -j3 signoff` of 28d4a17 ran uninterrupted

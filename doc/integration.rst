@@ -214,7 +214,7 @@ These are the sign-off pending items of the make signoff run of c86e4c4
   +7.0 ps at fast in ``func``).
 * The ECO revision has not yet been built to sign-off by ``make signoff`` at either level. Its
   slice, built by ``make eco-ct_slice`` from the slice of make signoff of f1a4c71 (the same
-  netlist and DEF as that of 28d4a17 and c86e4c4, byte for byte), gave SIGNOFF PASS on its
+  netlist and DEF as that of 28d4a17, byte for byte), gave SIGNOFF PASS on its
   configuration (setup +10.5 ps, hold +11.7 ps at fast with 10 ps of uncertainty, no pin over
   120 ps, 2.81% of the cells changed); the top's ECO rounds have run only as probes on a copy,
   where the second round closed the slews but left setup -18.8 ps on the table read

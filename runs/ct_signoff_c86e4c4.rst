@@ -11,7 +11,7 @@ failed. Repair-only probes with three threads and, from minute 200, a closure tr
 threads ran beside it at lower priority.
 
 * **Slice: SIGNOFF PASS**, 28 passed (not applicable: frozen, antenna, rebuilt, levels, faults,
-  record), byte for byte the slice of the runs before.
+  record), with the same recorded figures as the slice of 28d4a17 (``runs/signoff.csv``).
 * **Top: SIGNOFF FAIL**, 28 passed, failed: slack. Setup **-3.66 ps** at SS in ``func`` on one of
   19,372 endpoints (``u_table_writer/target[12]`` to ``u_table_writer/read_data[11]``, 3.66 ps in
   all). Everything else passed, drc (269 of the die's 1,344 windows) and routing included.

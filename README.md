@@ -22,7 +22,8 @@ the top.**
 c86e4c4 with an empty `HOME` and build folder (`runs/ct_signoff_c86e4c4.rst`, 233 minutes). The
 figures below come from that run unless the table names another.
 
-* **Slice: SIGNOFF PASS**, 28 passed, in the run itself (byte for byte the slice of 28d4a17).
+* **Slice: SIGNOFF PASS**, 28 passed, in the run itself (the same recorded figures as the slice
+  of 28d4a17).
 * **Top: SIGNOFF FAIL (not signed off)**, 28 passed, failed: slack. Setup **-3.66 ps** at SS in
   `func` on one of 19,372 endpoints (`u_table_writer/target[12]` to `read_data[11]`); hold
   +6.128 ps at FF; no pin over 160 ps; clocks, IR drop (1.98%), drc, lvs and routing pass. The

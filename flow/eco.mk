@@ -162,9 +162,11 @@ eco-checks: eco-views
 	  check-flat-timing scan-shift $(eco_check_inputs) SIMS_DIR=$(ECO_DIR)/sims \
 	  SCAN_SLICE_NETLIST=$(call eco_results,ct_slice)/6_final.v SCAN_TOP_NETLIST=$(call eco_results,ct_top)/6_final.v
 
-# The top's levels item reads the ECO slice's finished run, so the top waits for it.
-eco-signoff-ct_slice: eco-views
-eco-signoff-ct_top: eco-views eco-signoff-ct_slice
+# Each level's run needs only its own hand-off, so the slice's run goes beside the
+# top's ECO rounds; the top's levels item reads the ECO slice's finished run, so
+# the top waits for it.
+eco-signoff-ct_slice: $(ECO_DIR)/handoff/ct_slice/done
+eco-signoff-ct_top: $(ECO_DIR)/handoff/ct_top/done eco-signoff-ct_slice
 $(addprefix eco-signoff-,$(check_levels)): eco-signoff-%:
 	mkdir -p $(SIGNOFF_DIR)
 	$(SIGNOFF) run signoff/$*_eco.toml -j $(eco_signoff_cores_$*) --record || touch $(call signoff_failed,$*_eco)

@@ -56,7 +56,7 @@ signoff_targets = $(addprefix signoff-run-,$(LEVELS)) signoff-own-checks \
 
 signoff:
 	mkdir -p $(SIGNOFF_DIR) && rm -f $(foreach part,$(signoff_parts),$(call signoff_failed,$(part)))
-	$(MAKE) -k $(signoff_targets)
+	$(MAKE) -k $(signoff_targets) $(if $(filter 1,$(SIGNOFF_ECO)),ECO_SLICE_AFTER=$(call stamps,ct_top)/route.done)
 	status=0; for part in $(signoff_parts); do \
 	  if test -e $(SIGNOFF_DIR)/$$part.failed; then echo "signoff: $$part failed"; status=1; fi; \
 	done; exit $$status

@@ -90,6 +90,16 @@ $(foreach level,$(check_levels),$(ECO_DIR)/$(level)/eco.done): $(ECO_DIR)/%/eco.
 	  2>&1 | tee $(call eco_logs,$*)/eco_moves.log
 	touch $@
 
+# Inside make signoff the slice's ECO waits for the top's detailed routing
+# (ECO_SLICE_AFTER, order only), so that the two do not share the cores: in
+# make signoff of 668bafd, with an ECO probe of eight threads beside it at
+# the lowest priority, the top's first two routing iterations took 24 and 31
+# minutes, against 15 and 22 in make signoff of c86e4c4 with nothing beside
+# them. The slice's ECO then runs beside the top's closure, which the top's
+# ECO waits for in any case.
+ECO_SLICE_AFTER ?=
+$(ECO_DIR)/ct_slice/eco.done: | $(ECO_SLICE_AFTER)
+
 # VIEWS
 # One corner a session, as for the base views.
 $(call eco_views,ct_slice)/ct_slice_%.lib: $(ECO_DIR)/ct_slice/eco.done flow/scripts/write_views.tcl

@@ -172,7 +172,45 @@ Own checks on this ECO slice (``make check-eco-limits-ct_slice check-slvt-ct_sli
 check-hold-buffers-ct_slice`` and ``check-clock-slew-ct_slice.*`` with the ECO slice's files and
 SDC on the command line): ECO limits pass (120 ps and 10 ps read back in both modes), SLVT 0%,
 hold buffers 3.55% (1,345 cells, 98.1 um2, under 8%), clock slew passes at slow and fast in
-both modes. SCANSHIFT
+both modes, and scan shift through the ECO slice's netlist passes.
 
 Not run on this revision yet: flat timing with 10 ps (it needs the top's ECO), the top's round,
 and ``make signoff`` calling the ECO. The change share is 2.81% against the 3% allowed.
+
+Two rounds again, on the slice of make signoff of c86e4c4
+---------------------------------------------------------
+
+The same two rounds (``flow/scripts/eco.tcl`` of 668bafd, the slice's settings unchanged) ran
+through ``make`` in a clone of 668bafd whose build folder held a copy of the routed slice of
+make signoff of c86e4c4, whose recorded figures are those of the slices of f1a4c71, 28d4a17 and
+668bafd. Eight threads, at the lowest priority beside make signoff of 668bafd, so its minutes
+say nothing.
+
+======================  =======================================  ==================================
+figure                  round 1                                  round 2
+======================  =======================================  ==================================
+start (ECO limits)      setup +1.7 ps, hold +3.5 ps at FF,       setup -8.8 ps, hold +8.3 ps at FF,
+                        216 pins over 120 ps                     24 pins over 120 ps
+repair                  266 slew buffers on 182 nets, 18         35 slew buffers on 29 nets, 3
+                        resized; 26 resized for setup; 144       resized; 5 resized for setup; 17
+                        hold buffers                             hold buffers
+estimate                setup +10.9 ps, hold +12.0 ps at FF,     setup +10.2 ps, hold +12.0 ps at
+                        6 pins over 120 ps                       FF, no pin over 120 ps
+routing                 3,760, 443, 313, 18, 1, 1 and 0          828, 164, 148, 15, 11, 11, 4, 4
+                        violations                               and 0 violations
+routed, flow            setup **-8.8 ps**, hold +8.3 ps at FF,   setup **+11.2 ps**, hold +11.8 ps
+extraction              24 pins over 120 ps                      at FF, no pin over 120 ps
+======================  =======================================  ==================================
+
+``scripts/check_eco_moves.tcl``: 462 added, 41 resized (10 of them moved), 0 moved, 0 removed;
+503 changed cells, 2.80% of 17,958 (ECO MOVES PASS). The first round again read about 20 ps
+under its estimate, and the second closed it, as on the slice of f1a4c71 (505 cells, 2.81%).
+
+``signoff run signoff/ct_slice_eco.toml -j 6`` on the result, with its own ``--out``, was
+stopped 16 minutes in to free the cores for the end of the session. Before that these items
+passed: lock, placement, size, structure, grid, design, frozen (ports, pins, pin order, outline,
+clock tree and logic kept), parasitics, electrical (120 ps), corners, slack (10 ps of hold
+uncertainty), lvs, equiv, macros, crossings, exceptions, constrained, clocks, sdc, routing, rtl
+and bench. Not run to their end: coverage, power, ir, gatesim, drc, mutants and the rest. So it
+is no sign-off; the ECO of this slice was signed off in full only as the section above records.
+

@@ -151,3 +151,30 @@ A trial that kept the clock wires and only cleared their dont_touch (on the clos
 routed top of cd8a0ea) ended its first routing's first iteration at 607 violations and stopped
 on DRT-1231 twice, as the round with kept wires had; it was stopped before its routing ended, so
 it decides nothing.
+
+Round 1 with the placement estimate, on the closed top without pin swaps
+------------------------------------------------------------------------
+
+``make`` ran the top's first round (``flow/scripts/eco_estimated.tcl`` of 668bafd: placement
+estimate for the changed nets, setup to 25 ps, no pin swaps, slew drivers resized first, clock
+nets routed again) in a clone of 668bafd whose build folder held the trial top of c86e4c4 closed
+without pin swaps (``ct_signoff_c86e4c4.rst``; its figures equal the top of make signoff of
+668bafd) and the ECO slice of the section *Two rounds again* of ``ct_slice_eco.rst``. Eight
+threads at the lowest priority beside make signoff of 668bafd:
+
+======================  ===================================================================
+step                    result
+======================  ===================================================================
+start (revision's       setup +21.4 ps at SS, hold +0.7 ps at FF, 336 pins over 120 ps
+constraints)
+repair                  1,549 pins over the aim, 101 over the limit after resizing;
+                        repair_design added 132 buffers on 93 nets and resized 2; setup
+                        repair moved 5 cells to a lower threshold voltage on 9 endpoints;
+                        hold repair added 8 buffers
+estimate                setup +26.6 ps, hold +5.1 ps at FF, 2 pins over 120 ps
+routing                 889 changed nets and 1,082 clock nets rerouted; 9,061 violations
+                        after the first iteration
+======================  ===================================================================
+
+The round was stopped in its routing's second iteration, at the end of the session, so it
+decides nothing about the routed result.

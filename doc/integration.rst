@@ -203,25 +203,21 @@ because the SDC bounds their paths at ten core periods (9.43 ns) instead of one.
 Open items
 ----------
 
-These are the sign-off pending items of the make signoff run of c86e4c4
-(``runs/ct_signoff_c86e4c4.rst``), the revision that the README names under Status.
+These come from the make signoff run of 668bafd (``runs/ct_signoff_668bafd.rst``), the
+revision that the README names under Status.
 
-* Top setup: -3.66 ps at slow in ``func`` on 1 of 19,372 endpoints, the table read into the
-  table writer's ``read_data[11]``. Hold passes (+6.128 ps at fast). No data pin is over 160 ps,
-  and clocks, IR drop, drc, lvs and routing pass.
-* Flat timing: setup -3.7 ps at slow in ``func`` on the same endpoint, inside the top; across the
-  slice boundaries setup is +33.5 ps and hold +56.3 ps. The other corners and modes pass (hold
-  +7.0 ps at fast in ``func``).
+* Base revision: every item of the sign-off command was met at both levels, and every own check
+  passed (flat timing at both corners and modes, clock slew, utilization, outline, SLVT share,
+  hold buffers, pin order, four-state reset, scan shift). The slice gave SIGNOFF PASS. The top's
+  verdict was SIGNOFF FAIL, because a pending row for a setup miss of an earlier run was still
+  listed and the command fails a row under which nothing fails; its setup was +21.444 ps at slow
+  in ``func`` and its hold +5.92 ps at fast. The row is removed, and the command run again on the
+  same layout then gave SIGNOFF PASS (30 passed). The base
+  revision counts as signed off at the top only when a ``make signoff`` run gives SIGNOFF PASS.
 * The ECO revision has not yet been built to sign-off by ``make signoff`` at either level. Its
-  slice, built by ``make eco-ct_slice`` from the slice of make signoff of f1a4c71 (the same
-  netlist and DEF as that of 28d4a17, byte for byte), gave SIGNOFF PASS on its
+  slice, built by ``make eco-ct_slice`` from the same routed slice, gave SIGNOFF PASS on its
   configuration (setup +10.5 ps, hold +11.7 ps at fast with 10 ps of uncertainty, no pin over
-  120 ps, 2.81% of the cells changed); the top's ECO rounds have run only as probes on a copy,
-  where the second round closed the slews but left setup -18.8 ps on the table read
-  (``runs/ct_top_eco.rst``).
-
-The top's closure rounds of that run routed clean (the clock nets are routed again from their
-guides) but read about 29 ps under their estimates; the cells whose pins the first round had
-swapped were slower routed. The closure and the top's ECO rounds now swap no pins; on a trial
-copy of that routed top this closure read setup +21.4 ps and hold +5.7 ps by the flow's
-extraction. It has not yet run inside ``make signoff``, and the items above stand until it does.
+  120 ps, 2.81% of the cells changed); the rounds of 668bafd on that slice read setup +11.2 ps
+  and hold +11.8 ps by the flow's extraction (2.80% changed). The top's ECO rounds have run only
+  as probes on copies; the first round with the placement estimate for changed nets was stopped
+  in its routing (``runs/ct_top_eco.rst``).

@@ -390,6 +390,14 @@ Runs
      - 0 (global route)
      - 0 (sign-off drc and routing)
      - 4,790.0
+   * - the same top judged again from 83682dc, pending rows removed (``ct_signoff_668bafd.rst``), sign-off run, SIGNOFF PASS
+     - 6_final, GDS
+     - +21.444
+     - 0
+     - +34.2 (SS), +5.92 (FF)
+     - 0 (global route)
+     - 0 (sign-off drc and routing)
+     - 4,790.0
 
 The first routed slice took nine detailed-routing iterations (14,666 violations after the first, 0
 after the ninth), about 90 minutes on eight threads beside other runs. Its sign-off run

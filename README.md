@@ -6,7 +6,7 @@ connection among the 4,096 ways or allocates it, and returns the backend that th
 pinned to from a two-bank Maglev table at the top (`ct_top`). Firmware loads the table and
 clears overflowed sets through a 36-bit register ring. The target is ASAP7 at 1.06 GHz.
 
-![routed top](runs/ct_top_c86e4c4.png)
+![routed top](runs/ct_top_668bafd.png)
 
 ## Status
 
@@ -15,30 +15,31 @@ changes with their reasons: the pending table sized from need, 8 entries with as
 (design review S7), and the firmware `INSTALL` command that hands a firmware-held flow back to
 the table (S2, with C1 to C4 and D1 to D7), plus the output FIFOs' clock-gate enables taken off
 the links' ready for timing. Later commits changed only assertion support in the RTL, with the
-same netlists at both levels (`runs/ct_reset_check_cleanup.rst`). **Nothing is signed off at
-the top.**
+same netlists at both levels (`runs/ct_reset_check_cleanup.rst`). **The top is not yet signed
+off by a `make signoff` run**: in the last one every check was met, but the top's verdict failed
+on a stale pending row (below).
 
 `make -j3 signoff SIGNOFF_ECO=0` last ran as one uninterrupted command from a clean clone of
-c86e4c4 with an empty `HOME` and build folder (`runs/ct_signoff_c86e4c4.rst`, 233 minutes). The
+668bafd with an empty `HOME` and build folder (`runs/ct_signoff_668bafd.rst`, 267 minutes). The
 figures below come from that run unless the table names another.
 
-* **Slice: SIGNOFF PASS**, 28 passed, in the run itself (the same recorded figures as the slice
-  of 28d4a17).
-* **Top: SIGNOFF FAIL (not signed off)**, 28 passed, failed: slack. Setup **-3.66 ps** at SS in
-  `func` on one of 19,372 endpoints (`u_table_writer/target[12]` to `read_data[11]`); hold
-  +6.128 ps at FF; no pin over 160 ps; clocks, IR drop (1.98%), drc, lvs and routing pass. The
-  item stands under a row in `signoff/pending`.
-* Own checks: all pass except flat timing at slow/func, which fails on the same endpoint
-  (-3.7 ps); across the slice boundaries setup is +33.5 ps and hold +56.3 ps.
-* Cause read from the paths: both closure rounds routed about 29 ps under their estimates
-  (+25.1 to -4.4 ps, +25.0 to -3.7 ps), and the two cells on that path whose pins the first round
-  swapped were slower routed, where the estimate had counted the swaps as gains. The closure and
-  the top's ECO rounds now swap no pins (134ba6e). As a trial on a copy of that run's routed
-  top, that closure routed clean and read setup **+21.4 ps** at SS (estimated +25.4 ps), hold
-  +5.7 ps at FF and no pin over 160 ps by the flow's extraction. On that trial's finished top
-  the sign-off command's slack, electrical, clocks and routing items **passed** (`--only`:
-  setup +21.444 ps at SS, hold +5.92 ps at FF, clock-pin slew 47.2 ps, 0 router violations).
-  It has not yet run inside `make signoff`.
+* **Slice: SIGNOFF PASS**, 28 passed, in the run itself (the same recorded figures as the slices
+  of 28d4a17 and c86e4c4).
+* **Top: SIGNOFF FAIL (not signed off)**, 28 passed, failed: slack, and that item failed only
+  on the sign-off command's pending-list rule: `nothing fails under the pending row
+  ct_top:slack: remove the row`. The row had been written for the -3.66 ps of c86e4c4 and was
+  still in `signoff/pending`. Its other 36 items passed: setup **+21.444 ps** at SS in `func`
+  (33,362 endpoints), hold **+5.92 ps** at FF; no pin over 160 ps; clock-pin slew 47.2 ps, port
+  skew 21.9 ps; IR drop 1.98%; drc, lvs, routing, levels and mutants pass.
+* Own checks: **all pass**, flat timing at all four corners and modes included (slow/func setup
+  +21.4 ps; across the slice boundaries setup +33.6 ps and hold +18.2 ps).
+* The closure, which no longer swaps pins (134ba6e), made one round: 27 cells resized, setup
+  estimated at +25.4 ps and routed at +21.4 ps by the flow's extraction; the second round found
+  every limit met.
+* The rows `ct_top:slack` and `flat_timing` are removed (83682dc), so `signoff/pending` is empty.
+  On the same build folder, the sign-off command run again from 83682dc gave **SIGNOFF PASS
+  ct_top: 30 passed** with the same figures; that is a second run on the same GDS, not a
+  `make signoff` run, so the top is not yet counted as signed off.
 * The ECO revision was not part of that run (`SIGNOFF_ECO=0`).
 
 Earlier runs, oldest first: `make -j3 signoff` of 28d4a17 ran uninterrupted
@@ -99,52 +100,55 @@ what came after it.
   hold +11.7 ps at FF with 10 ps of uncertainty, no pin over 120 ps and 2.81% of the cells
   changed (`runs/ct_slice_eco.rst`); built from a worktree, not by `make signoff`.
 
+* `make -j3 signoff SIGNOFF_ECO=0` of c86e4c4 ran uninterrupted (`runs/ct_signoff_c86e4c4.rst`,
+  233 minutes): slice SIGNOFF PASS; top SIGNOFF FAIL on setup -3.66 ps at SS (one endpoint,
+  `read_data[11]`), flat timing -3.7 ps on the same endpoint. Both closure rounds read about
+  29 ps under their estimates, because the pin swaps that they counted as gains routed slower;
+  the closure and the top's ECO rounds have swapped no pins since (134ba6e).
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, slice | 0.943 ns | WNS +2.8 ps at SS | slice sign-off, make signoff of 28d4a17 |
-| hold, slice | no miss at SS and FF | +16.9 ps at SS, +9.4 ps at FF | same |
-| core clock, top | 0.943 ns | WNS -3.66 ps at SS (1 of 19,372 endpoints) | top sign-off, make signoff of c86e4c4 |
-| hold, top | no miss at SS and FF | +6.128 ps at FF, +34.2 ps at SS | top sign-off, make signoff of c86e4c4 |
-| flat timing | no miss, every corner and mode | setup -3.7 ps slow/func (inside the top: `read_data[11]`), hold +7.0 ps fast/func; across a slice boundary setup +33.5 ps, hold +56.3 ps; shift passes | `make check-flat-timing`, make signoff of c86e4c4 |
+| core clock, slice | 0.943 ns | WNS +2.8 ps at SS | slice sign-off, make signoff of 668bafd |
+| hold, slice | no miss at SS and FF | +16.9 ps at SS, +9.4 ps at FF | slice sign-off, make signoff of 668bafd |
+| core clock, top | 0.943 ns | WNS +21.444 ps at SS (33,362 endpoints); the item failed on its stale pending row | top sign-off, make signoff of 668bafd |
+| hold, top | no miss at SS and FF | +5.92 ps at FF, +34.2 ps at SS | top sign-off, make signoff of 668bafd |
+| flat timing | no miss, every corner and mode | setup +21.4 ps slow/func, hold +5.9 ps fast/func; across a slice boundary setup +33.6 ps, hold +18.2 ps; shift passes | `make check-flat-timing`, make signoff of 668bafd |
 | sustained lookups | at least 990 per 1,000 cycles | 995 | bench `test=workload` in the sign-off runs |
 | issue stall, burst of 16 new flows to one slice | measured | 10 cycles | bench `test=follow` (`FIGURE burst_issue_stall_cycles`) |
 | pending entries reached | equal to the depth (8) | 8 held, 7 live | bench `test=follow`; `tb/pending_depth.py` at L and L+1 |
-| slice utilization | 54% | 54.15% routed (2,780.6 um2 of cells and taps, 5,617.9 um2 of SRAMs, 15,510.7 um2 core) | `make check-utilization`, same run |
-| slice outline | at most 18,463 um2 | 91.692 x 173.88 um, 15,943 um2 | slice sign-off (goals), same run |
-| top outline | 1.3:1, channels at most 12 um, at most 136,642 um2 | 412.128 x 316.44 um (1.3024:1), channels 11.664 um | `make check-outline`, same run |
-| hold buffers | under 8% (slice), 10% (top) | 3.16% (slice), 3.03% (top) | `make check-hold-buffers`, make signoff of c86e4c4 |
-| SLVT share | at most 25% | 0% at both levels | `make check-slvt`, same run |
-| clock-pin slew | 60 ps | slice 21.4 ps at TT (28d4a17); top 47.2 ps (c86e4c4); own check at slow 50.8 ps (slice), 58.9 ps (top, c86e4c4) | sign-off runs, `make check-clock-slew` |
-| port skew | within the clock check's bound | slice 27.5 ps (28d4a17), top 21.9 ps (c86e4c4); both pass | sign-off runs |
-| data slew | 160 ps | no pin over at either level (top: c86e4c4) | sign-off runs |
-| static IR drop | 0.5% (slice), 2.5% (top) | slice 0.178% (28d4a17); top 1.98% (c86e4c4) | sign-off runs |
-| DRC, LVS, routing, equivalence, gate-level simulation | see the limits | pass at both levels | sign-off runs |
-| crossings | every crossing listed | pass at both levels | sign-off runs |
-| mutants | 26 of 30, 14 of 20 | slice 29 of 30, 19 of 20; top 28 of 30, 20 of 20 | sign-off runs |
-| line and branch coverage | 90% | slice 100% and 99.29%; top 100% and 99.68% | sign-off runs |
-| four-state reset simulation | no control output unknown | pass at both levels, three seeds each | `make four-state`, same run |
-| scan shift | every chain returns its pattern | pass on the routed netlists | `make scan-shift`, same run |
-| placed cells | about 112,000, corrected to the measured count | slice 17,958, top 33,012 of its own; 104,844 in all | sign-off runs |
-| power | measured | slice 28.34 mW; top 152.97 mW with the slices (c86e4c4) | sign-off runs (workload, TT) |
+| slice utilization | 54% | 54.15% routed (2,780.6 um2 of cells and taps, 5,617.9 um2 of SRAMs, 15,510.7 um2 core) | `make check-utilization`, make signoff of 668bafd |
+| slice outline | at most 18,463 um2 | 91.692 x 173.88 um, 15,943 um2 | slice sign-off (goals), make signoff of 668bafd |
+| top outline | 1.3:1, channels at most 12 um, at most 136,642 um2 | 412.128 x 316.44 um (1.3024:1), channels 11.664 um | `make check-outline`, make signoff of 668bafd |
+| hold buffers | under 8% (slice), 10% (top) | 3.16% (slice), 3.03% (top) | `make check-hold-buffers`, make signoff of 668bafd |
+| SLVT share | at most 25% | 0% at both levels | `make check-slvt`, make signoff of 668bafd |
+| clock-pin slew | 60 ps | slice 21.4 ps, top 47.2 ps (sign-off, TT); own check at slow 50.8 ps (slice), 58.9 ps (top) | sign-off runs and `make check-clock-slew`, make signoff of 668bafd |
+| port skew | within the clock check's bound | slice 27.5 ps, top 21.9 ps; both pass | sign-off runs, make signoff of 668bafd |
+| data slew | 160 ps | no pin over at either level | sign-off runs, make signoff of 668bafd |
+| static IR drop | 0.5% (slice), 2.5% (top) | slice 0.178%, top 1.98% | sign-off runs, make signoff of 668bafd |
+| DRC, LVS, routing, equivalence, gate-level simulation | see the limits | pass at both levels | sign-off runs, make signoff of 668bafd |
+| crossings | every crossing listed | pass at both levels | sign-off runs, make signoff of 668bafd |
+| mutants | 26 of 30, 14 of 20 | slice 29 of 30, 19 of 20; top 28 of 30, 20 of 20 | sign-off runs, make signoff of 668bafd |
+| line and branch coverage | 90% | slice 100% and 99.29%; top 100% and 99.68% | sign-off runs, make signoff of 668bafd |
+| four-state reset simulation | no control output unknown | pass at both levels, three seeds each | `make four-state`, make signoff of 668bafd |
+| scan shift | every chain returns its pattern | pass on the routed netlists | `make scan-shift`, make signoff of 668bafd |
+| placed cells | about 112,000, corrected to the measured count | slice 17,958, top 32,634 of its own; 104,466 in all | sign-off runs, make signoff of 668bafd |
+| power | measured | slice 28.34 mW; top 152.97 mW with the slices | sign-off runs (workload, TT), make signoff of 668bafd |
 | Murphi models | no error, under five minutes | 825,304 (messages), 785,001 (install), 1,286,602 (pipeline) and 13,438 (stream) states, no error; 5 min 2 s at a load of 18 on 15 cores | `make model` |
 
 The planned cell counts (24,000 a slice, 112,000 in all) were set before the pending depth came
-from need. At eight entries the routed slice holds 17,958 cells and the whole design 104,844
-(make signoff of 28d4a17); nothing is added to make up the count.
+from need. At eight entries the routed slice holds 17,958 cells and the whole design 104,466
+(make signoff of 668bafd); nothing is added to make up the count.
 
 Known weaknesses:
 
-* Setup at the top: the table read into the table writer's `read_data[11]` misses by 3.66 ps
-  in make signoff of c86e4c4 (28.65 ps on 22 endpoints in 28d4a17). A read launched in the south
-  strip and captured in the north one is clocked through paths that part at the root, and the
-  derates on them cost about 50 ps; one bit of the table writer's `target` drives about 1,030
-  loads of the word select. The closure rounds' estimates of pin swaps were about 29 ps
-  optimistic on that run (`runs/ct_signoff_c86e4c4.rst`); the rounds now swap no pins, which
-  read +21.4 ps on a trial copy and is not yet signed off.
+* Setup at the top: the table read into the table writer's `read_data` bits is the top's
+  worst path (+21.444 ps at SS in make signoff of 668bafd; -3.66 ps in c86e4c4, -28.65 ps in
+  28d4a17). A read launched in the south strip and captured in the north one is clocked through
+  paths that part at the root, and the derates on them cost about 50 ps; one bit of the table
+  writer's `target` drives about 1,030 loads of the word select.
 * Flat timing reads the paths into a slice 40.7 to 50.4 ps worse than the top's timing on the
   slices' views (one setup value a pin, at a sharp transition, without the derates inside the
   slice; make signoff of 28d4a17). The flow's 55 ps margin on those paths is set from that one
-  run's gap; in make signoff of c86e4c4 flat timing read +33.5 ps across the slice boundaries.
+  run's gap; in make signoff of 668bafd flat timing read +33.6 ps across the slice boundaries.
   Flat timing remains the judge.
 * The closure rounds on the routed database now only resize cells for setup and slew, since
   OpenROAD times a net that a repair adds with no wire (EST-0027); hold repair still adds
@@ -152,13 +156,14 @@ Known weaknesses:
   slice's output. The round of cd8a0ea stopped on the router's DRT-1231 (the retry did not
   read its wording; fixed since), and the round of 9724ae8 was stopped when its routing stuck
   on the kept clock wires (fixed since by routing them again). In make signoff of c86e4c4 both
-  rounds routed clean and ran to their end, but read about 29 ps under their estimates. Each
+  rounds routed clean and ran to their end, but read about 29 ps under their estimates (pin
+  swaps; none since). In make signoff of 668bafd one round read 4.0 ps under its estimate. Each
   round's detailed routing takes 20 to 90 minutes, since the router passes over the whole die
   in every iteration.
 * Data slew at the top: seven pins over 160 ps in make signoff of 28d4a17 (worst the
   `scan_out[14]` port at 193.1 ps); with the port wires split at global routing, none in make
-  signoff of c86e4c4 (sign-off electrical passed). The top's own clock-slew check read 58.9 ps
-  at slow against its 60 ps limit there (`clkbuf_sram_39912/A`).
+  signoff of c86e4c4 and 668bafd (sign-off electrical passed). The top's own clock-slew check
+  read 58.9 ps at slow against its 60 ps limit in both (`clkbuf_sram_39912/A`).
 * The columns are levelled on placement parasitics; on global routes their means spread over
   about 30 ps. Levelling them again inside the global-route stage stopped its timing repair
   (EST-0104) and is not done.
@@ -171,8 +176,13 @@ Known weaknesses:
   of both rounds show the clock arrivals unchanged to 0.6 ps; the loss is a slew buffer that
   the second round put on the path, whose new net the round timed with no wire (EST-0027). The
   top's rounds now time the nets that they change on a placement estimate and repair setup to
-  25 ps; a repair-only probe saw the table read with it, but no round has been routed so. The
-  ECO has not yet run inside `make signoff`.
+  25 ps; a repair-only probe saw the table read with it. A first round so on the closed top
+  without pin swaps (the same figures as the top of make signoff of 668bafd) estimated setup
+  +26.6 ps, hold +5.1 ps at FF and two pins over 120 ps, and was stopped in its routing at the
+  end of a session; no such round has been routed to its end. On the same slice the two rounds
+  of 668bafd changed 2.80% of the cells and read setup +11.2 ps, hold +11.8 ps at FF and no pin
+  over 120 ps by the flow's extraction (`runs/ct_slice_eco.rst`). The ECO has not yet run
+  inside `make signoff`, and a run of both revisions is estimated at five hours or more.
 * The sign-off configuration cannot tighten a limit that the included locked limits set, so the
   ECO revision's 10 ps and 120 ps stand in its SDCs, which sign-off judges; `make
   check-eco-limits` fails if an ECO SDC loosens either.

@@ -144,16 +144,18 @@ at the top. The analysis charges 3 mW for each 256x128 and 5 mW for each 256x256
 their views' own power. The top's sources are a 50 um bump array on its M9 straps, with the two
 rails alternating along each row, and the 2.5% holds only for a chip feed at least that dense.
 
-============  ==========================  ====================  ==============================
-level         power                       static drop, worst    sign-off run
-                                          rail
-============  ==========================  ====================  ==============================
-``ct_slice``  28.34 mW                    0.178%                make signoff of 6131efa
-``ct_top``    152.97 mW, slices included  1.98%                 make signoff of 6131efa
-============  ==========================  ====================  ==============================
+================  ==========================  ====================  ==============================
+level             power                       static drop, worst    sign-off run
+                                              rail
+================  ==========================  ====================  ==============================
+``ct_slice``      28.34 mW                    0.178%                build of 3b2e502
+``ct_top``        152.92 mW, slices included  1.98%                 build of 3b2e502
+``ct_slice-eco``  28.35 mW                    0.179%                build of 3b2e502
+``ct_top-eco``    not measured                not measured          none
+================  ==========================  ====================  ==============================
 
-Power is on the bench's workload at the typical corner. Nothing is measured yet on the ECO
-levels.
+Power is on the bench's workload at the typical corner. The top's ECO level has no sign-off run
+of the RTL frozen at 3b2e502, so it has no power or drop figure.
 
 Firmware
 --------

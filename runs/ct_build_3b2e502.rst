@@ -132,7 +132,7 @@ pins over 120 ps         216                   24                    **0**
 ``scripts/check_eco_moves.tcl``: 462 added, 41 resized, 0 removed, 503 changed cells, 2.80%
 (at most 3%), ECO MOVES PASS. The sign-off run gave **SIGNOFF PASS ct_slice-eco, 29 passed**
 (frozen 6 of 6, slack, electrical, drc, lvs, mutants and the rest; setup +12.161 ps, hold
-+12.024 ps), and its ``--record`` rewrote the slice ECO's 16 figures, which moved by under 2%
++12.024 ps, 28.35 mW, IR drop 0.179%), and its ``--record`` rewrote the slice ECO's 16 figures, which moved by under 2%
 from those of the worktree build of f1a4c71. The figures equal those of the slice's rounds of
 668bafd (``ct_slice_eco.rst``).
 

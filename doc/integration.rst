@@ -36,8 +36,8 @@ file                        contents
 * The kit has one set of extraction rules, so the three SPEF files of a level hold the same
   extraction.
 * Both SRAM Liberty files hold only the typical condition (0.7 V, 25 C) and are read as the slow
-  and the fast library at both levels. The top's SDC gives its table SRAMs a 10% cell derate, and
-  the slice's SRAMs carry only the common 5%. The slow and fast views, every setup and hold
+  and the fast library at both levels. Each level's SDC gives its SRAMs a 10% cell derate,
+  twice the common 5%. The slow and fast views, every setup and hold
   figure at SS and FF on a path to or from an SRAM pin, and flat timing on such paths are
   therefore estimates. The GDS holds the SRAMs as empty cells, so DRC and LVS, which see them
   only by their LEF pins, are estimates too. All of these must be checked again with SRAM views
@@ -58,8 +58,8 @@ hold clock uncertainty, slow and fast corners  5 ps      10 ps
 data transition                                160 ps    120 ps
 =============================================  ========  ========
 
-Every other limit is the base's. The ECO round reads the base sign-off run's parasitics, so
-``make signoff`` comes first, and ``make eco-signoff-ct_slice`` and ``make eco-signoff-ct_top``
+Every other limit is the base's. The first ECO round starts from the routed base database and
+the flow's own extraction of it, and ``make eco-signoff-ct_slice`` and ``make eco-signoff-ct_top``
 sign off the result.
 
 Pins and port budgets

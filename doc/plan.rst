@@ -292,7 +292,7 @@ buffers. Each clock domain has chains of its own:
    * - ``ct_slice``
      - ``scan_in[3:0]`` to ``scan_out[3:0]``
      - ``clk``
-     - 1,208 flops each
+     - 775 or 776 flops each
    * - ``ct_top``
      - 0 to 15, through the slices
      - ``clk``
@@ -300,20 +300,22 @@ buffers. Each clock domain has chains of its own:
    * - ``ct_top``
      - 16 to 18
      - ``clk``
-     - about 1,660 flops each
+     - 1,853 or 1,854 flops each
    * - ``ct_top``
      - 19
      - ``ring_clk``
-     - about 225 flops
+     - 225 flops
 
-The scan flops have only an inverting output, so a chain inverts once for each flop. No chain
-starts or ends on a synchronizer, whose flops stay plain. In ``shift`` both clocks run at
-100 MHz with ``scan_en`` and ``test_mode`` high, which opens every clock gate.
+The lengths are those that the scan shift check read on the build of 3b2e502. The scan flops
+have only an inverting output, so a chain inverts once for each flop. No chain starts or ends on
+a synchronizer, whose flops stay plain. In ``shift`` both clocks run at 100 MHz with ``scan_en``
+and ``test_mode`` high, which opens every clock gate.
 
 Power comes from bumps on M9 over the top. The top's grid is M8 and M9 straps tied down to the
 slices' M5 straps and to its own rows. Each slice's grid is M1 and M2 rails and M5 straps, with the
 SRAMs' M4 supply pins reached from M5. The 3% static drop is shared as 0.5% in the slice and 2.5%
-at the top, since the levels' drops add and the slice's own drop was 0.12%. IR analysis takes 3 mW
+at the top, since the levels' drops add and the slice's own drop is under 0.2% (0.178% in the
+build of 3b2e502). IR analysis takes 3 mW
 for each 256x128 and 5 mW for each 256x256 SRAM; the sign-off command adds these to the SRAM views'
 own power (about 3 mW of clock energy at 1.06 GHz), so the analysis is at least as severe as the
 specification. At the top, each slice is charged with its own signed-off power, SRAMs included.
@@ -352,6 +354,7 @@ full pass for ``PENDING`` from need (design review S7, d9915c7), the firmware in
 runs/ct_structural_fixes.rst). It was opened again, after the layout of 2f13b11 was signed off,
 for two faults of the command path that the bench's ring-rate tests show: a ``TABLE`` read held
 the command register for longer than a ring slot (2b02782), and a register read right after a
-refused ``OVF_CLEAR`` did not count the refusal (3b2e502). Both mends are in the top, and the
-slice's RTL is the same as at 2f13b11. From this commit on, an RTL change needs a reason from a
+refused ``OVF_CLEAR`` did not count the refusal (3b2e502). Both mends are in the top. The
+slice's RTL differs from that of 2f13b11 only in its assertions' reset check (2660452), which
+leaves its netlist unchanged. From this commit on, an RTL change needs a reason from a
 report, a review or a failing test, and its commit message gives it.

@@ -31,8 +31,9 @@ Clocks and resets
 
 ``clk`` takes its period from ``+period_ns`` (0.943 ns at sign-off), split into whole
 picoseconds. ``ring_clk`` runs at 4.0 ns with a phase offset drawn from the seed, so every seed
-meets the crossing at another phase. Every run starts with both resets low for the minimum
-length (40 ns) from the simulator's initial state. No core output is judged before the fifth
+meets the crossing at another phase. Every run starts with both resets low for 40 ns from
+the simulator's initial state, longer than the 32 ns that the interface note asks in the
+functional mode (Resets). No core output is judged before the fifth
 ``clk`` edge and no ring output before the sixth ``ring_clk`` edge. The scan inputs are held
 at 0.
 
@@ -250,9 +251,10 @@ Known limits
   before and after a case. A wait for a credit and a wait for ``lu_hold`` look the same at the
   ports, so the burst figure counts both, and the state search splits them.
 * By the latch rule and the observed reads, more than four writes are sometimes queued in one
-  slice under bursts of new flows. The interface note's one-cycle ``lu_hold`` cannot keep a
-  four-entry buffer from that, so the bench counts such edges and prints a note. That no write
-  is lost is checked by the lookups that follow.
+  slice under bursts of new flows. The bench's model counts such edges and prints a note, but it
+  does not check the six-entry bound of the interface note (Write buffer). An overflow of the
+  buffer fails the RTL's own assertion (``no_overflow`` in ``ct_slice_write_buffer``), and that
+  no write is lost is checked by the lookups that follow.
 * The epoch boundary is known to about 35 edges, so lookups pause around each boundary in the
   short-epoch runs, and runs with back-pressure use long epochs.
 * Outside the overflow run's clear trials, the new flows after a clear are sent once the
@@ -487,7 +489,7 @@ These slice mutants change nothing at the ports:
 Mutants that survive
 --------------------
 
-Two top-level mutants survive the bench on the RTL of 2f13b11. Both are reachable, so each is
+Two top-level mutants survive the bench on the RTL of 3b2e502. Both are reachable, so each is
 a miss of the bench, not of the design:
 
 .. list-table::

@@ -1,7 +1,8 @@
 Verdigris-CT physical runs
 ==========================
 
-Both levels are built by ``flow/flow.mk`` on ORFS with eight threads, the slice first, since
+Both levels are built by ``flow/flow.mk`` on ORFS with eight threads a run (twelve for the top's
+detailed routing and closure), the slice first, since
 the top takes the placed slice's views. Each run below was made in ``build/flow/LEVEL/`` with
 ``FLOW_VARIANT=base`` (``results``, ``logs`` and ``reports`` under ``asap7/LEVEL/base``), and its
 figures come from ``make -f flow/flow.mk LEVEL-report``, which times ``3_place.odb`` with the
@@ -30,7 +31,7 @@ they would become pins) and the rows and SRAM pins on their grids: 92.88 x 191.1
 The placed slice at 21 holds 3,755 um2 of cells and taps, 54.1% with the SRAMs. The floorplan
 check allows 54% with 6 points below (tree and repairs come later) and 4 above.
 
-The first routed slice (``ct_slice_routed.rst``) holds 4,108 um2 of cells and taps, so the
+The first routed slice (``ct_slice_routed.png``) holds 4,108 um2 of cells and taps, so the
 utilization check read 56.18% on its 17,313 um2 core, over the 55% that the target allows. The
 core was sized again from that routed area: (4,108 + 5,618) / 0.54 = 18,011 um2. Rows stay 4
 modulo 8, and the top must stay within 0.02 of 1.3:1, which a taller slice alone would break
@@ -74,7 +75,7 @@ The top's width then follows from the slices: 4 x 91.692 + 3 x 11.664 + 2 x 5.18
 um. At 1.3:1 the height is 317 um; with 1,156 rows (4 modulo 8) it is 316.44 um, 1.302:1. The
 south strip takes 44.28 um (was 32.94), the slices 173.88 um, and the gap below the table
 9.96 um. Both outlines come in under the die-area goals of the first freeze (18,463 and 136,642
-um2): 15,943.5 and 130,413.8 um2.
+um2): 15,943.4 and 130,413.8 um2.
 
 Top, first full pass
 ~~~~~~~~~~~~~~~~~~~~
@@ -461,7 +462,7 @@ The first routed slice took nine detailed-routing iterations (14,666 violations 
 after the ninth), about 90 minutes on eight threads beside other runs. Its sign-off run
 (``signoff run signoff/ct_slice.toml -j 8``, per item in ``signoff.csv``) passed DRC, LVS,
 routing, IR drop, equivalence, crossings, power and the bench, and failed setup, clock-pin slew,
-data slew and gate-level simulation, which stand in ``signoff/pending``.
+data slew and gate-level simulation, which were then listed in ``signoff/pending``.
 
 Overflow is the global placer's final density overflow. There is no routing yet, so the
 DRC count is that of ``check_placement``.
@@ -481,20 +482,18 @@ Function
 .. list-table::
    :header-rows: 1
 
-   * - check (``make function-LEVEL``)
+   * - check (sign-off run)
      - ``ct_slice``
      - ``ct_top``
    * - bench, 12 runs
      - pass, 995 lookups per 1,000 cycles
      - pass
    * - mutants, all
-     - 20 of 30 (bar 26)
-     - 26 of 30
+     - 29 of 30 (at least 85%)
+     - 28 of 30 (at least 85%)
    * - mutants, control
-     - 15 of 20 (bar 14)
-     - 18 of 20
+     - 19 of 20 (at least 70%)
+     - 20 of 20 (at least 70%)
 
-These come from a run of ``.ci/run`` on a clean clone at ``PENDING`` 21, and for the slice from
-a later run of ``signoff run signoff/ct_slice.toml --only bench,mutants`` with the bench of
-commit "Bench: bursts of new flows with follows". The slice's survivors
-are listed in ``signoff/pending``.
+These come from the sign-off runs of the build of 3b2e502 (``ct_build_3b2e502.rst``). The top's
+two survivors are described in Verdigris-CT testbench, Mutants that survive.

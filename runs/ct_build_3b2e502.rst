@@ -17,8 +17,9 @@ Slice
   rebuilt, levels, faults.
 * Figures equal to those of the slices of make signoff of 6131efa and 668bafd: setup
   +2.837 ps, hold +9.433 ps, 17,958 placed cells, 2,725.6 um2 of cells, wire length
-  181,855 um, 28.336 mW, IR drop 0.178%, mutants 29 of 30 and 19 of 20, lines 100% and branches
-  99.29%.
+  181,855 um, 28.336 mW, IR drop 0.178%, clock-pin slew 21.4 ps, port skew 27.5 ps, mutants
+  29 of 30 and 19 of 20, lines 100% and branches 99.29%. The own clock-slew check read 50.8 ps
+  at slow.
 * The first attempt, run alone as ``make signoff-run-ct_slice``, stopped its drc and lvs items
   on a missing ``views/ct_slice.gds``, the hand-off copy that the configuration reads: only the
   top's finish and ECO stages asked make for it. The slice's sign-off targets now depend on it

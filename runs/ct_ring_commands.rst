@@ -34,7 +34,7 @@ Mends
 Tests
 -----
 
-The bench's table and overflow runs gained the checks below (d544eb4). Figures are from the
+The bench's table and overflow runs gained the checks below (68869a9). Figures are from the
 runs named, on the RTL before the mends (f9491dd) and after them (3b2e502), with
 ``+max_errors=100000`` so that a run goes on after its first fail.
 

@@ -41,9 +41,9 @@ changed (`runs/ct_build_3b2e502.rst`). Its results so far:
   setup +25.5 ps and hold +2.3 ps at FF with no pin over 120 ps (1.77% of the cells changed,
   `runs/ct_top_eco.rst`).
 
-The last layout signed off is that of make signoff of 6131efa, on the RTL before the mends
-(`runs/ct_signoff_6131efa.rst`): SIGNOFF PASS at both levels and every own check passing. Its
-slice is the slice above; its top no longer matches the RTL.
+The last layout signed off by one clean `make signoff` is that of 6131efa, on the RTL before
+the mends (`runs/ct_signoff_6131efa.rst`): SIGNOFF PASS at both levels and every own check
+passing. Its slice has the same figures as the slice above; its top no longer matches the RTL.
 
 **One `make signoff` of both revisions is estimated at about eight hours on this machine**, so it
 cannot run to its end inside one 480-minute session: the base takes four to five hours to the
@@ -56,7 +56,7 @@ one clean run.
 
 * **Estimates on the SRAM models.** Both SRAM Liberty files hold only the typical condition
   (0.7 V, 25 C) and are read as the slow and the fast library at both levels. The top's SDC adds
-  a 10% cell derate to its table SRAMs; the slice's SRAMs carry only the common 5%. The GDS takes
+  a 10% cell derate to its table SRAMs, and the slice's SDC gives its way SRAMs the same. The GDS takes
   the SRAMs as empty cells, which DRC and LVS see only by their LEF pins. So setup and hold at SS
   and FF of both levels and flat timing, on every path to or from an SRAM pin, the slow and fast
   Liberty views handed over, and DRC and LVS are estimates. They must be checked again with
@@ -67,8 +67,8 @@ one clean run.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, slice | 0.943 ns | WNS +2.8 ps at SS (estimate on SRAM paths) | slice sign-off, build of 3b2e502 (the same in make signoff of 6131efa) |
-| hold, slice | no miss at SS and FF | +16.9 ps at SS, +9.4 ps at FF (estimate on SRAM paths) | slice sign-off, build of 3b2e502 (FF) and make signoff of 6131efa |
+| core clock, slice | 0.943 ns | WNS +2.8 ps at SS (estimate on SRAM paths) | slice sign-off, build of 3b2e502 |
+| hold, slice | no miss at SS and FF | +16.9 ps at SS, +9.4 ps at FF (estimate on SRAM paths) | slice sign-off, build of 3b2e502 |
 | core clock, top | 0.943 ns | WNS +25.0 ps at SS (33,372 endpoints; estimate on SRAM paths) | top sign-off, build of 3b2e502 |
 | hold, top | no miss at SS and FF | +4.694 ps at FF, +23.2 ps at SS (estimate on SRAM paths) | top sign-off, build of 3b2e502 |
 | flat timing | no miss, every corner and mode | setup +24.7 ps slow/func, hold +1.4 ps fast/func; across a slice boundary setup +36.0 ps, hold +17.6 ps; shift passes; estimate on SRAM paths | `make check-flat-timing`, build of 3b2e502 |
@@ -80,8 +80,8 @@ one clean run.
 | top outline | 1.3:1, channels at most 12 um, at most 136,642 um2 | 412.128 x 316.44 um (1.3024:1), channels 11.664 um | `make check-outline`, build of 3b2e502 |
 | hold buffers | under 8% (slice), 10% (top) | 3.16% (slice), 3.07% (top) | `make check-hold-buffers`, build of 3b2e502 |
 | SLVT share | at most 25% | 0% at both levels | `make check-slvt`, build of 3b2e502 |
-| clock-pin slew | 60 ps | top 48.3 ps (sign-off, TT), slice 21.4 ps (make signoff of 6131efa); own check at slow 50.8 ps (slice), 59.9 ps (top) | sign-off runs and `make check-clock-slew`, build of 3b2e502 |
-| port skew | within the clock check's bound | top 29.4 ps, slice 27.5 ps (make signoff of 6131efa); both pass | sign-off runs, build of 3b2e502 |
+| clock-pin slew | 60 ps | top 48.3 ps, slice 21.4 ps (sign-off, TT); own check at slow 50.8 ps (slice), 59.9 ps (top) | sign-off runs and `make check-clock-slew`, build of 3b2e502 |
+| port skew | within the clock check's bound | top 29.4 ps, slice 27.5 ps; both pass | sign-off runs, build of 3b2e502 |
 | data slew | 160 ps | no pin over at either level | sign-off runs, build of 3b2e502 |
 | static IR drop | 0.5% (slice), 2.5% (top) | slice 0.178%, top 1.98% | sign-off runs, build of 3b2e502 |
 | DRC, LVS, routing, equivalence, gate-level simulation | see the limits | pass at both levels (DRC and LVS are estimates, blind inside the SRAMs) | sign-off runs, build of 3b2e502 |
@@ -106,8 +106,8 @@ Known weaknesses:
   of the table writer's `target` drives about 1,030 loads of the word select.
 * The top's routed setup comes out well under its global-route estimate (on the top of 3b2e502,
   +27.1 ps estimated and -25.1 ps extracted), and the closure rounds on the routed database take
-  it back. Each round's detailed routing takes 50 to 75 minutes at twelve threads, because the
-  router's first iteration passes over the whole die however few nets changed. The rounds only
+  it back. Each round's detailed routing takes 50 to 80 minutes at twelve threads, because every
+  iteration of the router passes over the whole die however few nets changed. The rounds only
   resize cells for setup, since OpenROAD times a net that a repair adds with no wire (EST-0027);
   hold repair and the buffers for pins that resizing cannot mend are timed that way too.
 * Flat timing reads the paths into a slice 40.7 to 50.4 ps worse than the top's timing on the
